@@ -1,0 +1,472 @@
+Aldeburgh-IFU specification
+===========================
+
+Aldeburgh-IFU is the instruction fetch unit of one core of the payload DSP. It
+fetches 128-bit blocks from an 8 KB two-way instruction cache, finds and aligns
+variable-length VLIW packets, predicts taken branches and loop ends, and hands
+one packet a cycle to the dispatcher. It is one flat block, `ifu`, on sky130hd
+at 80 MHz, with ten sky130_sram_1kbyte_1rw1r_32x256_8 macros.
+
+This document states the behaviour cycle by cycle. The ports, registers and
+the outcome of every collision are tabled in the interface document, the floor
+plan is derived in the floorplan notes, and the reference model
+(``tb/ifu_model.sv``) follows this text. Where the model and this text differ,
+this text is right and the model is mended.
+
+Conventions
+-----------
+
+* A cycle is one period of ``clk``. "In cycle t" means between the rising edge
+  that opens cycle t and the one that closes it. Inputs are sampled at the
+  closing edge and registers change there.
+* Addresses are 24-bit byte addresses. Instructions are halfword aligned, so
+  program counters are halfword addresses ``[23:1]``.
+* A block is 16 bytes (eight halfwords), block address ``[23:4]``. A cache line
+  is one block. Set index ``[11:4]``, tag ``[23:12]``.
+* Memory is little-endian. Halfword k of a block is bits ``[16k+15:16k]`` of
+  the 128-bit block, and word k is held by bank k.
+* ``B`` is ``FETCH_BLOCKS``, the fetch-buffer depth, 6 by default (6, 7 and 8
+  are legal and keep the stated rate).
+
+Instructions and packets
+------------------------
+
+The first halfword ``h`` of every instruction carries:
+
+======== =====================================================
+bits     meaning
+======== =====================================================
+[0]      size: 0 for a 16-bit instruction, 1 for a 32-bit one
+[1]      parallel: 1 when another instruction of the packet follows
+[4:2]    issue slot, 0 to 7
+[15:5]   opcode and operands
+======== =====================================================
+
+A 32-bit instruction is ``{second halfword, h}``. A 32-bit instruction with
+``h[15:9] = 7'h7F`` is a loop-end branch.
+
+A packet is the run of instructions up to and including the first one with a
+clear parallel bit, or up to and including the eighth instruction, whichever
+comes first. It therefore holds one to eight instructions and at most 16
+halfwords.
+
+The aligner expands a 16-bit instruction ``c`` to the 32-bit form
+``{5'b0, c[15:5], 11'b0, c[4:2], c[1], 1'b1}``. Bits ``[15:5]`` of an expanded
+instruction are zero, which no 32-bit instruction uses, so the dispatcher can
+still tell the two apart.
+
+Each instruction goes to the lane named by its slot: ``dsp_slot_insn[32s+31:32s]``
+holds the instruction of slot s and ``dsp_slot_valid[s]`` is set. A lane that no
+instruction names is zero. Code must not name one slot twice in a packet. If it
+does, the lane holds the bitwise OR of those instructions.
+
+Program rules
+-------------
+
+The unit relies on these rules for the code and for the core:
+
+* A packet never holds a branch in the delay slots of a taken branch. At most
+  one target is therefore pending, and the shortest loop is the loop-end packet
+  and its four delay slots.
+* The core redirects after every packet sent with ``dsp_pred_taken`` whose
+  branch is not taken, or that holds no taken branch, to the fall-through
+  address after the fourth delay slot. That address is the fourth delay slot's
+  ``dsp_pc + dsp_length + 1`` (halfwords).
+* A redirect names a packet already received (``rdr_packet_id``), one of the
+  last 16 received.
+* ``upd_pc`` is the ``dsp_pc`` of the branch packet.
+
+Pipeline
+--------
+
+============ ================================================================
+stage        work
+============ ================================================================
+A (cycle t)  Choose a fetch block, allocate a fetch-buffer block for it and
+             drive the address pins of all ten macros. A redirect taken in
+             cycle t drives its target here in the same cycle.
+M (t+1)      Tags, data and the BTB entry are read. On a hit the selected 128
+             bits and the BTB prediction are written into the allocated block
+             at the end of M. The LRU bit of the set is updated.
+X (t+2)      The aligner finds the packet from the filled blocks, expands it,
+             steers it into slot lanes and writes the issue queue.
+O (t+3)      The issue queue head drives the ``dsp_`` outputs.
+============ ================================================================
+
+A packet that lies in one block of a flush redirect's target reaches
+``dsp_valid`` in cycle t+3 of a redirect in cycle t, when the data hit and a
+credit is in hand. Each further block adds a cycle, so the worst packet (16
+halfwords from the last halfword of a block, three blocks) appears in cycle t+5.
+For a redirect with delay slots still to deliver, the bound counts from the
+cycle after the last delay-slot block is fetched.
+
+Fetch buffer and streams
+------------------------
+
+The fetch buffer holds ``B`` blocks. A block is free, pending (allocated in A,
+data not yet written), waiting (its lookup missed) or filled. Each block holds
+its block address, 128 bits of data, an error flag and a BTB prediction
+(valid, position and target).
+
+The blocks belong to one of two streams, each kept in fetch order:
+
+* the current stream C, which the aligner reads, and
+* the target stream T, which exists while a target is pending: the blocks from
+  the target address onwards, fetched while the delay slots are still being
+  delivered from C.
+
+Each stream has a fetch pointer, the next block address it will fetch.
+
+Stage A fetches in cycle t when all of these hold:
+
+* the unit is out of reset, not sweeping, not idle and not stopped,
+* no refill writes the SRAMs in cycle t,
+* no block is waiting,
+* a block is free at the start of cycle t, or is discarded by a redirect taken
+  in cycle t.
+
+A redirect taken in cycle t acts before stage A. Blocks that it discards count
+as free in cycle t, and a waiting block that it discards no longer stalls stage
+A. Stage A then fetches the next block of T if T exists and holds fewer than ``B - 3``
+blocks, and the next block of C otherwise. The limit on T leaves C at least
+three blocks, which hold any 16-halfword window, so the delay slots can always
+complete. Blocks released by the aligner in cycle t are free from cycle t+1.
+
+A block fetched in cycle t is looked up in cycle t+1 unless it is discarded by
+then. A block discarded before or during its lookup cycle has no effect there:
+it is not filled, it registers no miss and it changes no LRU bit.
+
+Lookup
+------
+
+In stage M the two tags of the set are compared with the block address. A hit
+in way w writes the data into the block, marks it filled and sets the set's
+LRU bit to ``~w``. The block also takes the BTB prediction read in stage A:
+valid when the entry is valid, its tag equals address ``[23:12]`` and no BTB
+write took the port in stage A.
+
+A lookup that hits neither way is a miss, handled below.
+
+Aligner
+-------
+
+The aligner holds a position: a block of C and a halfword offset in it. In
+cycle t it may issue one packet. It issues when:
+
+* it is not idle or stopped,
+* the registered count of free issue-queue entries is not zero,
+* every halfword of the packet lies in a filled block of C.
+
+The packet is found by walking instructions from the position: the first
+instruction starts at the position, each instruction is one or two halfwords
+by its size bit, and the packet ends as defined above. The halfwords of C are
+read in order across block boundaries. A halfword in a block that is not
+filled, or beyond the last allocated block of C, stops the walk and the packet
+waits.
+
+When the packet issues, the issue queue receives:
+
+================== ============================================================
+field              value
+================== ============================================================
+slot lanes         the instructions, expanded and steered
+pc                 address of the first halfword
+length             number of halfwords minus one
+packet id          the aligner's id counter, which then increments (5 bits)
+pred_taken         set when this packet starts a pending target (see below)
+pred_target        the predicted target when pred_taken is set, else zero
+loop_end           set when the packet holds a loop-end branch
+error              set when any halfword of the packet lies in a block filled
+                   from an error response
+================== ============================================================
+
+An error packet carries zero lanes and slot valids, no prediction and no
+loop_end. Error blocks hold zeros, so their halfwords read as 16-bit
+instructions with a clear parallel bit. After an error packet the aligner and
+stage A stop, and nothing more issues until a redirect.
+
+The position then moves to the halfword after the packet. Blocks of C that lie
+wholly before the new position are released at the end of the cycle.
+
+Delay slots and the switch
+--------------------------
+
+The aligner keeps a delay count, zero when no target is pending. A pending
+target comes from a prediction or from a redirect. When the count is not zero,
+each packet issued decrements it. The packet that takes it from one to zero is
+the fourth delay slot. In that cycle the position moves to the target halfword
+in the first block of T, every remaining block of C is released, and T becomes
+C. If that block is not yet filled the aligner waits for it.
+
+Predictions
+-----------
+
+A packet that issues while the delay count is zero and that is not an error
+packet is predicted as follows:
+
+1. Loop table (when ``CTRL.loop_en`` is set). If an entry's loop end equals the
+   packet's pc: when its trip count is not zero and its speculative count plus
+   one equals the trip count, the packet is the final iteration, is predicted
+   not taken and the speculative count returns to zero. Otherwise it is
+   predicted taken to the entry's loop start and the speculative count
+   increments (saturating at 1023).
+2. BTB (when ``CTRL.btb_en`` is set and the loop table did not hit). If the
+   packet's first block holds a valid BTB prediction whose position equals the
+   packet's halfword offset, the packet is predicted taken to its target.
+
+A packet predicted taken sets ``dsp_pred_taken``, creates T at the target with
+its fetch pointer at the target's block, and loads the delay count with 4. The
+first block of T is fetched by stage A in the next cycle, so it reaches the
+aligner before the fourth delay slot issues.
+
+Redirects
+---------
+
+A redirect is taken in a cycle with ``rdr_valid`` set when the unit is out of
+reset. During the sweep it is held, a later one replacing an earlier, and it is
+served in the first cycle after the sweep. A redirect taken while the unit is
+idle or stopped, or held over the sweep, acts as a flush.
+
+The aligner's issue of cycle t happens first. Then, with N the id counter after
+that issue and R = ``rdr_packet_id``, let d = (N - 1 - R) mod 32, the number of
+packets aligned after R.
+
+* Flush (``rdr_flush``): every queued packet (except one sent in cycle t) and
+  every block is discarded, the delay count is cleared, C restarts at the
+  target, with the aligner position at the target halfword, and stage A fetches
+  the target block in cycle t. The id counter is kept.
+* d of 4 or more: the fourth delay slot has been aligned. Queued packets with
+  (id - R - 1) mod 32 of 4 or more are discarded, and the rest acts as a flush.
+  Discarded ids are not reused, so the id sequence then has a gap.
+* d below 4: 4 - d delay slots remain. Any pending target and its T blocks are
+  discarded, T is created at the target, the delay count is loaded with 4 - d,
+  and stage A fetches T's first block in cycle t.
+
+In every case the stage-A fetch of cycle t still needs the SRAM port: when a
+refill write or the sweep takes it, the target block is fetched in the first
+cycle that stage A may fetch. A redirect clears a stopped or idle state.
+
+Packets sent on ``dsp_`` in cycle t or earlier are the dispatcher's to squash.
+
+Issue queue and credits
+-----------------------
+
+The issue queue holds six packets in order. A free count register holds six
+minus the number of queued packets at the start of the cycle, so a packet that
+leaves in cycle t makes room only from cycle t+1.
+
+The unit holds a credit count, 4 after reset. ``dsp_valid`` is the head's
+valid bit AND a non-zero credit count, both registered. In a cycle with
+``dsp_valid`` the head leaves and the count decrements. Each cycle with
+``dsp_credit`` high adds one. A credit returned in cycle t can therefore be
+spent in cycle t+1.
+
+Credits in hand is the credit count less the number of queued packets, both at
+the start of the cycle. It is read in ``STATUS`` and is the figure that the
+next dispatcher stepping uses: with three credits, a packet holding a loop-end
+branch issues only while two credits are in hand.
+
+Cache
+-----
+
+Each way keeps 16-byte lines in four banks: bank k of way w holds word k of
+every line of way w, at the set index. The tag macro holds way 0's
+``{valid, tag}`` in bits ``[12:0]`` and way 1's in ``[28:16]``. Each set has one
+LRU bit naming the way to replace next, zero after reset.
+
+A refill installs a line into the set's LRU way: the four banks of that way and
+that way's half of the tag word are written in one cycle, and the LRU bit is
+set to the other way. A line is installed only after its lookup missed, so it
+can never be held in both ways.
+
+Refill and prefetch
+-------------------
+
+The AXI4 port reads single 128-bit beats on two IDs: 0 for demand reads and 1
+for next-line prefetches. Each ID has at most one read outstanding. The port
+has one AR register, so a demand request goes first and a prefetch follows.
+``axi_rready`` is high whenever the unit is out of reset.
+
+The refill unit holds a prefetch buffer: one line, with its address, its state
+(empty, outstanding or held) and an error flag.
+
+A miss registered at the end of cycle m, for line L of block X:
+
+1. Stage A makes no fetch in cycle m+1, and the block looked up in m+1 (fetched
+   in m) is cancelled: it is released and its stream's fetch pointer goes back
+   to its address.
+2. If the prefetch buffer holds L, the line is installed (unless it carries an
+   error) and written into X in cycle m+1, and the buffer becomes empty.
+3. If the prefetch buffer is outstanding for L, X waits for that read.
+4. If the demand ID is outstanding for L (an earlier miss whose block was
+   discarded), X waits for it.
+5. Otherwise a demand read of L is requested. Its AR is presented from cycle
+   m+2, or after the outstanding demand read returns.
+6. In cases 2 to 5 a prefetch of L+1 is requested when ``CTRL.prefetch_en`` is
+   set and L+1 is not the prefetch buffer's line. The request waits while a
+   demand AR is pending or the prefetch ID is outstanding. A newer prefetch
+   request replaces one still waiting, and a prefetch AR empties a held line.
+
+The AR register is loaded at the end of a cycle in which it is empty or its
+request is accepted. It takes the demand request when one is pending and the
+demand ID is free, else the prefetch request when one is pending, no demand
+request is pending and the prefetch ID is free. An ID is outstanding from the
+load of its AR to its read beat. A miss registered at the end of cycle m makes
+its requests pending at that edge, so they can be loaded at the end of m+1.
+
+A read beat (``axi_rvalid``) in cycle r is registered and ends the read of its
+ID. In cycle r+1:
+
+* A demand line is installed, and written into the block waiting for it, if
+  any.
+* A prefetch line with a block waiting for it is installed and written into
+  that block, and the prefetch buffer becomes empty. With no block waiting it
+  is held in the prefetch buffer and is not installed.
+* A line with an error response (SLVERR or DECERR) is never installed and takes
+  no SRAM cycle. A waiting block is filled with zeros and its error flag, and a
+  prefetch line with no block waiting is held with its error flag.
+
+The waiting block leaves the waiting state at the end of cycle r+1, so stage A
+resumes in cycle r+2. A lookup made in the cycle that installs its own line is
+filled from the installed data as on a hit, so the line is not requested and
+installed a second time.
+
+Outstanding reads always complete. A registered miss always makes its
+requests, and a redirect that discards the waiting block leaves the read in
+flight. Its line is still installed.
+
+Target buffer
+-------------
+
+The BTB has 256 entries, indexed by ``pc[11:4]``:
+
+======== ==============================================================
+bits     field
+======== ==============================================================
+[31]     valid
+[30:19]  tag, ``pc[23:12]``
+[18:16]  halfword position of the branch packet's first halfword
+[15:0]   target ``[16:1]``; target ``[23:17]`` equals the branch's
+======== ==============================================================
+
+It is read in stage A at the fetch block's index. An update with ``upd_valid``
+set and ``upd_loop_end`` clear is registered and written in the next cycle: a
+taken branch whose target lies in the same 128 KB region writes a valid entry,
+and any other such update clears the entry at that index. The write takes the
+BTB port, so the block fetched in that cycle gets no prediction.
+
+Loop table
+----------
+
+The loop table has 32 entries in flip-flops, each with valid, loop end (pc of
+the loop-end packet), loop start (target), trip count, resolved count and
+speculative count (10 bits each). An update with ``upd_valid`` and
+``upd_loop_end`` set looks up ``upd_pc``. On a miss an entry is allocated by a
+round-robin pointer, with zero counts. Then:
+
+* taken: the resolved count increments (saturating at 1023) and the loop start
+  is set to ``upd_target``;
+* not taken: a saturated resolved count sets the trip count to zero
+  (unknown). Otherwise the trip count becomes the resolved count plus one, and
+  the speculative count is cleared if the trip count changed. The resolved
+  count is cleared.
+
+An update and an aligner prediction on one entry in one cycle both apply, and
+the update's clearing of the speculative count wins. The aligner reads the
+table as it was at the start of the cycle.
+
+Updates are ignored while the unit is in reset or sweeping.
+
+Reset and start-up
+------------------
+
+``rst_n`` and ``preset_n`` are asserted asynchronously and released through a
+two-flop synchronizer each. The ``clk`` domain leaves reset at the second
+rising edge of ``clk`` that samples ``rst_n`` high. Call the cycle that this
+edge opens S0.
+
+* From S0 the unit sweeps: in cycle S0 + i it writes zero to tag word i and to
+  BTB entry i, for i from 0 to 255. No lookup is made during the sweep.
+* Cycle S0 is the first in which a redirect is taken. It is held until cycle
+  S0 + 256, when stage A fetches its target.
+* Until a redirect the unit is idle and fetches nothing.
+
+``rst_n`` alone resets the whole ``clk`` domain: fetch buffer, issue queue,
+credits (to 4), loop table, LRU bits, refill state, CSRs and counters. It is
+also the dispatcher's credit reset and the AXI4 port's ARESETn, so neither side
+keeps credits or outstanding reads across it. While the ``clk`` domain is in
+reset: ``dsp_valid``, ``axi_arvalid`` and ``axi_rready`` are low; redirects,
+updates and credits are ignored; register accesses end with ``apb_pslverr``.
+
+``preset_n`` alone resets the ``pclk`` half of the register port. While it is
+asserted ``apb_pready`` is low. A write whose request reached the ``clk`` side
+is performed.
+
+Minimum reset length: each reset must be held for at least four cycles of
+``pclk`` and four cycles of ``clk``. Four ``pclk`` cycles let the ``pclk`` side
+see the ``clk`` side's reset through its synchronizer and drop a pending
+request, so that no handshake is left half done.
+
+Register port
+-------------
+
+The APB slave runs on ``pclk``. The registers and counters are in the ``clk``
+domain, reached through a request and acknowledge handshake with two-flop
+synchronizers in each direction. The address, write data and direction are
+held stable while the request is high, and the read data and error are held
+while the acknowledge is high. These holding registers have no reset.
+
+``pclk`` side, per cycle of ``pclk``:
+
+* In an access phase (``apb_psel`` and ``apb_penable``) with no request active:
+  when the synchronized ``clk``-side ready flag is low, ``apb_pready`` and
+  ``apb_pslverr`` are set for the next cycle with ``apb_prdata`` zero;
+  otherwise, when the synchronized acknowledge is low, the request is raised
+  and the access is latched.
+* With the request high: when the synchronized acknowledge is high, the
+  request drops and ``apb_pready`` is set for the next cycle with the returned
+  data and error. When the synchronized ready flag falls instead, the request
+  drops and the access ends with ``apb_pslverr``.
+* ``apb_pready`` is high for exactly one cycle per access.
+
+``clk`` side, per cycle of ``clk``:
+
+* The ready flag is set in the first cycle out of reset in which the
+  synchronized request is low.
+* When ready, with the synchronized request high and the acknowledge low, the
+  access is made, its read data and error are captured, and the acknowledge
+  rises.
+* With the acknowledge high and the synchronized request low, the acknowledge
+  falls.
+
+The register map is in the interface document. Unmapped addresses, and
+addresses with ``paddr[1:0]`` not zero, end with ``apb_pslverr`` and have no
+effect.
+
+Rate
+----
+
+Fetch supplies one 128-bit block a cycle. With ``B`` of 6 or more the unit
+issues one packet a cycle on straight-line code that hits in the cache, while
+the running sum of (packet size minus 128 bits) over any run of consecutive
+packets stays within 256 bits, and the dispatcher returns each credit in the
+cycle after the packet reaches it. The testbench's workload measures this on a
+window of packets of 256, 256, 64, 64, 64 and 64 bits, starting at the last
+halfword of a block, and reports ``packets_per_kcycle``.
+
+A taken branch or loop-back starts the target at its halfword offset in a
+partly used block, so loops run below one packet a cycle unless their packets
+average less than 128 bits. The loop and random-mix rates are measured and
+reported, not bound.
+
+Clocks and test
+---------------
+
+``clk`` clocks everything but the ``pclk`` half of the APB slave. Clock gates
+(``ifu_clock_gate``) stand before each fetch-buffer block, each issue-queue
+entry and each group of eight loop-table entries.
+
+Full scan: every flip-flop is a scan flip-flop, in eight chains, seven in the
+``clk`` domain and one in the ``pclk`` domain. ``scan_mode`` bypasses the reset
+synchronizers and holds the clock gates open. In shift mode ``scan_en`` and
+``scan_mode`` are 1 and both clocks run at 20 MHz.
