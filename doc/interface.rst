@@ -136,8 +136,9 @@ target-buffer update and stage-A lookup on   the update's write takes the BTB po
 the BTB macro in one cycle                   block fetched then has no prediction
 sweep and any lookup or update               no lookup during the sweep; updates are ignored
 redirect during the sweep                    held, the latest wins, served after the sweep
-redirect and refill                          the read completes and its line is installed;
-                                             a discarded waiting block takes no data
+redirect and refill                          the read completes; a demand line is installed,
+                                             a prefetch line held; a discarded waiting
+                                             block takes no data
 redirect and the aligner in one cycle        the aligner's issue counts first, then the
                                              redirect applies
 redirect and a packet sent in one cycle      the packet is sent; the dispatcher squashes it
@@ -152,7 +153,8 @@ demand miss and outstanding prefetch of      the miss waits for the prefetch; no
 the same line
 miss on a line whose demand read is          the miss waits for it
 still outstanding
-rst_n during a register access               the access ends with apb_pslverr
+rst_n during a register access               the access ends with apb_pslverr, unless
+                                             its acknowledge reached the ``pclk`` side
 preset_n during a register access            the ``pclk`` side forgets it; a write that
                                              reached the ``clk`` side is performed
 rst_n with reads outstanding or credits      both are forgotten, as the dispatcher and the

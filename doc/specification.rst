@@ -97,8 +97,12 @@ A packet that lies in one block of a flush redirect's target reaches
 ``dsp_valid`` in cycle t+3 of a redirect in cycle t, when the data hit and a
 credit is in hand. Each further block adds a cycle, so the worst packet (16
 halfwords from the last halfword of a block, three blocks) appears in cycle t+5.
-For a redirect with delay slots still to deliver, the bound counts from the
-cycle after the last delay-slot block is fetched.
+For a redirect with delay slots still to deliver, the target packet follows the
+fourth delay slot, and the bound counts from F, the later of the redirect cycle
+and the cycle in which the last block of the delay slots is fetched: the target
+packet of k blocks (1 to 3) is sent by cycle F + 2 + k, or in the cycle after
+the fourth delay slot is sent if that is later. The bound holds when every
+lookup from the redirect to the target packet hits and a credit is in hand.
 
 Fetch buffer and streams
 ------------------------
@@ -132,6 +136,21 @@ blocks, and the next block of C otherwise. The limit on T leaves C at least
 three blocks, which hold any 16-halfword window, so the delay slots can always
 complete. Blocks released by the aligner in cycle t are free from cycle t+1.
 
+When T exists and holds fewer than ``B - 3`` blocks, no block is free and C
+holds more than three blocks, stage A takes the youngest block of C for T. That
+block is discarded and C's fetch pointer goes back to its address, so it is
+fetched again if the delay slots need it. The target's blocks then never wait
+behind fall-through blocks fetched beyond the fourth delay slot.
+
+Stage A chooses its stream from the state at the start of the cycle, after the
+redirect of the cycle. In the cycle of the switch a block fetched for the old C
+is released with the rest of C. A block released or discarded during its lookup
+cycle (by the switch, a redirect or a miss cancel) counts as discarded, and a
+waiting block released by the switch stops stalling stage A from the next
+cycle. A block cancelled after a miss is free from the cycle after the cancel,
+and its fetch pointer is not restored when a redirect or the switch in the same
+cycle replaces its stream.
+
 A block fetched in cycle t is looked up in cycle t+1 unless it is discarded by
 then. A block discarded before or during its lookup cycle has no effect there:
 it is not filled, it registers no miss and it changes no LRU bit.
@@ -143,7 +162,9 @@ In stage M the two tags of the set are compared with the block address. A hit
 in way w writes the data into the block, marks it filled and sets the set's
 LRU bit to ``~w``. The block also takes the BTB prediction read in stage A:
 valid when the entry is valid, its tag equals address ``[23:12]`` and no BTB
-write took the port in stage A.
+write took the port in stage A. Blocks filled by a refill or from the prefetch
+buffer carry no prediction, apart from a lookup filled in the cycle that
+installs its own line, which keeps the prediction it read.
 
 A lookup that hits neither way is a miss, handled below.
 
@@ -183,7 +204,8 @@ error              set when any halfword of the packet lies in a block filled
 An error packet carries zero lanes and slot valids, no prediction and no
 loop_end. Error blocks hold zeros, so their halfwords read as 16-bit
 instructions with a clear parallel bit. After an error packet the aligner and
-stage A stop, and nothing more issues until a redirect.
+stage A stop from the next cycle, and nothing more issues until a redirect. An
+error packet counts as a delay slot and can be the fourth.
 
 The position then moves to the halfword after the packet. Blocks of C that lie
 wholly before the new position are released at the end of the cycle.
@@ -224,8 +246,12 @@ Redirects
 
 A redirect is taken in a cycle with ``rdr_valid`` set when the unit is out of
 reset. During the sweep it is held, a later one replacing an earlier, and it is
-served in the first cycle after the sweep. A redirect taken while the unit is
-idle or stopped, or held over the sweep, acts as a flush.
+served in the first cycle after the sweep, unless a redirect in that cycle
+replaces it. A redirect taken while the unit is idle, or held over the sweep,
+acts as a flush. One taken while the unit is stopped treats the issue queue by
+its d as below, so that queued delay slots are kept, and otherwise acts as a
+flush. Idle and stopped are judged at the start of the cycle, and a redirect in
+the cycle of an error packet clears the stop.
 
 The aligner's issue of cycle t happens first. Then, with N the id counter after
 that issue and R = ``rdr_packet_id``, let d = (N - 1 - R) mod 32, the number of
@@ -242,9 +268,13 @@ packets aligned after R.
   discarded, T is created at the target, the delay count is loaded with 4 - d,
   and stage A fetches T's first block in cycle t.
 
-In every case the stage-A fetch of cycle t still needs the SRAM port: when a
-refill write or the sweep takes it, the target block is fetched in the first
-cycle that stage A may fetch. A redirect clears a stopped or idle state.
+In every case the stage-A fetch of cycle t still needs the SRAM port and a
+block: when a refill write or the sweep takes the port, or no block can be had,
+the target block is fetched in the first cycle that stage A may fetch. A
+redirect clears a stopped or idle state. The id counter is zero after reset.
+The ``REDIRECTS`` counter counts every cycle with ``rdr_valid`` out of reset,
+those held over the sweep included, and the served held redirect does not count
+again.
 
 Packets sent on ``dsp_`` in cycle t or earlier are the dispatcher's to squash.
 
@@ -260,6 +290,9 @@ valid bit AND a non-zero credit count, both registered. In a cycle with
 ``dsp_valid`` the head leaves and the count decrements. Each cycle with
 ``dsp_credit`` high adds one. A credit returned in cycle t can therefore be
 spent in cycle t+1.
+
+The ``dsp_`` fields read zero while the queue is empty and show the head while
+it waits for a credit.
 
 Credits in hand is the credit count less the number of queued packets, both at
 the start of the cycle. It is read in ``STATUS`` and is the figure that the
@@ -295,15 +328,26 @@ A miss registered at the end of cycle m, for line L of block X:
 1. Stage A makes no fetch in cycle m+1, and the block looked up in m+1 (fetched
    in m) is cancelled: it is released and its stream's fetch pointer goes back
    to its address.
+The cases below are decided in cycle m from the state at the start of m. A
+prefetch beat registered at the end of m-1 counts as held, and one arriving in
+m as outstanding.
+
 2. If the prefetch buffer holds L, the line is installed (unless it carries an
-   error) and written into X in cycle m+1, and the buffer becomes empty.
+   error) and written into X in cycle m+1 from the buffer's data, and the
+   buffer becomes empty at the end of m. When a demand install falls in the
+   same cycle, the demand line takes the port and the buffered line fills X
+   without being installed.
 3. If the prefetch buffer is outstanding for L, X waits for that read.
-4. If the demand ID is outstanding for L (an earlier miss whose block was
-   discarded), X waits for it.
+4. If the demand ID is outstanding for L, or a demand request for L is still
+   pending (an earlier miss whose block was discarded), X waits for it.
 5. Otherwise a demand read of L is requested. Its AR is presented from cycle
-   m+2, or after the outstanding demand read returns.
+   m+2, or after the outstanding demand read returns. A newer demand request
+   replaces one still pending. A prefetch request for L that is still waiting
+   is dropped, and no prefetch AR is loaded at the end of cycle m, so that L is
+   never read on both IDs.
 6. In cases 2 to 5 a prefetch of L+1 is requested when ``CTRL.prefetch_en`` is
-   set and L+1 is not the prefetch buffer's line. The request waits while a
+   set and L+1 is not the prefetch buffer's line at the start of cycle m. The
+   request waits while a
    demand AR is pending or the prefetch ID is outstanding. A newer prefetch
    request replaces one still waiting, and a prefetch AR empties a held line.
 
@@ -311,7 +355,8 @@ The AR register is loaded at the end of a cycle in which it is empty or its
 request is accepted. It takes the demand request when one is pending and the
 demand ID is free, else the prefetch request when one is pending, no demand
 request is pending and the prefetch ID is free. An ID is outstanding from the
-load of its AR to its read beat. A miss registered at the end of cycle m makes
+load of its AR to its read beat, and whether it is free is judged at the start
+of the cycle. A miss registered at the end of cycle m makes
 its requests pending at that edge, so they can be loaded at the end of m+1.
 
 A read beat (``axi_rvalid``) in cycle r is registered and ends the read of its
@@ -319,9 +364,10 @@ ID. In cycle r+1:
 
 * A demand line is installed, and written into the block waiting for it, if
   any.
-* A prefetch line with a block waiting for it is installed and written into
-  that block, and the prefetch buffer becomes empty. With no block waiting it
-  is held in the prefetch buffer and is not installed.
+* A prefetch line with a block waiting for it at the start of cycle r is
+  installed and written into that block, and the prefetch buffer becomes
+  empty. With no block waiting it is held in the prefetch buffer and is not
+  installed.
 * A line with an error response (SLVERR or DECERR) is never installed and takes
   no SRAM cycle. A waiting block is filled with zeros and its error flag, and a
   prefetch line with no block waiting is held with its error flag.
@@ -333,7 +379,9 @@ installed a second time.
 
 Outstanding reads always complete. A registered miss always makes its
 requests, and a redirect that discards the waiting block leaves the read in
-flight. Its line is still installed.
+flight. A demand line is still installed, and a prefetch line is then held.
+When a lookup hit and an install touch one set in one cycle, the install's LRU
+update wins, and the install's way is the LRU bit at the start of the cycle.
 
 Target buffer
 -------------
@@ -365,9 +413,10 @@ speculative count (10 bits each). An update with ``upd_valid`` and
 round-robin pointer, with zero counts. Then:
 
 * taken: the resolved count increments (saturating at 1023) and the loop start
-  is set to ``upd_target``;
+  is set to ``upd_target``. A new entry's loop start is zero until then.
 * not taken: a saturated resolved count sets the trip count to zero
-  (unknown). Otherwise the trip count becomes the resolved count plus one, and
+  (unknown) and leaves the speculative count alone. Otherwise the trip count
+  becomes the resolved count plus one, and
   the speculative count is cleared if the trip count changed. The resolved
   count is cleared.
 
@@ -375,7 +424,11 @@ An update and an aligner prediction on one entry in one cycle both apply, and
 the update's clearing of the speculative count wins. The aligner reads the
 table as it was at the start of the cycle.
 
-Updates are ignored while the unit is in reset or sweeping.
+Loop-table updates act at the end of the ``upd_valid`` cycle, and they train
+the table whether or not ``CTRL.loop_en`` is set. The aligner's prediction
+strobe marks every issued, non-error packet that hits the table with no target
+pending, the final iteration included. Updates are ignored while the unit is
+in reset or sweeping.
 
 Reset and start-up
 ------------------
@@ -438,6 +491,21 @@ while the acknowledge is high. These holding registers have no reset.
   rises.
 * With the acknowledge high and the synchronized request low, the acknowledge
   falls.
+
+The synchronizer flops are reset with their own domain, so the ready flag
+reads low on the ``pclk`` side for two ``pclk`` cycles after ``preset_n`` is
+released, and until it has crossed after ``rst_n`` is released. An access whose
+access phase starts in that time ends with ``apb_pslverr``. An access that the
+``clk`` side has already made when ``rst_n`` is asserted ends normally with its
+captured data only if its acknowledge reaches the ``pclk`` side before the
+ready flag falls there, or on the same edge. Otherwise it ends with ``apb_pslverr``, and a write so
+made is cleared by the reset in any case. The acknowledge is reset with the
+``clk`` domain. The ready flag rises at the end of S0, and an access is made
+only when the ready register is already high at the start of the cycle. In the cycle
+with ``apb_pready`` high the access ends, and ``apb_psel`` and ``apb_penable``
+in that cycle start nothing. ``apb_prdata`` holds its value between accesses and
+is zero for writes and errors. Writes to read-only registers are ignored without
+an error. The APB master must be reset with ``preset_n``.
 
 The register map is in the interface document. Unmapped addresses, and
 addresses with ``paddr[1:0]`` not zero, end with ``apb_pslverr`` and have no
