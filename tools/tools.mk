@@ -1,0 +1,22 @@
+# SYNTHESIS
+SYNTH_TOOL := gatesyn
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
+
+# $(call synthesize,netlist,sdc,sram_lib,report_dir,top,sources,includes,log)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl netlist=$(1) sdc=$(2) sram_lib=$(3) report_dir=$(4) top=$(5) \
+  $(addprefix include=,$(7)) $(6) > $(8) 2>&1 || { tail -n 40 $(8); exit 1; }
+
+# LAYOUT
+PNR_TOOL := laypnr
+PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null)
+PNR_THREADS := 8
+
+# A stage stops at any message that tells of something dropped, defaulted or guessed, such as an SDC
+# query that matches nothing or an unconstrained endpoint in check_setup. The messages below pass.
+#   STA-9790  the SRAM Liberty's default_connection_class, which the timer does not use
+PNR_ALLOW := STA-9790
+
+# $(call layout,script,log,checks) runs one layout stage. The checks are those of check_run by which the
+# stage passes (placement, power_grid, clocked, timed and so on), and none leaves the tool's own choice.
+layout = PNR_SCRIPT=$(1) PNR_CHECKS="$(3)" $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash --no-guess --allow $(PNR_ALLOW) \
+  -exit tools/stage.tcl > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
