@@ -1,0 +1,190 @@
+Aldeburgh-IFU floorplan notes
+=============================
+
+The block is one flat level with ten sky130_sram_1kbyte_1rw1r_32x256_8
+macros (479.78 x 397.50 um each) in two rows of five along the long edges,
+and the standard cells in the channel between the rows and in the gaps
+between the macros. The outline is a 2.5:1 rectangle sized from the
+synthesized netlist. The scripts are ``flow/floorplan.tcl``,
+``flow/tapcell.tcl``, ``flow/pdn.tcl``, ``flow/place.tcl`` and
+``flow/spares.tcl``, and every figure below is from run p08 (see ``runs/``),
+on the RTL of that run.
+
+Core size
+---------
+
+We read the 46% starting utilization of the plan as standard-cell area, tap
+cells in and fill out, over the placeable area, at global placement before
+repair. The placeable area is the core less the macros, their 10 um halos
+(clipped to the core) and the three north pin corridors.
+
+* The standard-cell area is taken from the synthesized netlist, with every
+  flop counted at the size of its scan twin, because the scan swap follows the
+  floorplan. Taps are added as a share of the rows. One tap of 0.46 um stands
+  every 28 um of a row, which is 1.64%.
+* With five macros a row, the gap between the tag column and bank 2 only two
+  halos wide (see below), and a halo height of 407.5 um (macro plus halo), the
+  blocked width of a row is 5 x 479.78 + 8 x 10 = 2478.9 um. The corridors
+  take the rest of the north row's width over the same height. For a core
+  width W the placeable area is then W^2 / 2.5 - 407.5 W - 2478.9 x 407.5,
+  which is solved for W.
+* W is rounded up to the 0.46 um site and the height to whole rows of
+  2.72 um.
+
+============================================ ==============
+figure                                       p08
+============================================ ==============
+standard cells, flops at scan size           338,264 um2
+placeable area needed (46% less taps)        762,593 um2
+core                                         2675.36 x 1068.96 um
+macros with halos                            2,020,303 um2
+north corridors                              80,057 um2
+placeable area built                         759,492 um2
+cells and taps before placement              46.3%
+cells and taps after global placement        53.6%
+============================================ ==============
+
+The die adds 10.12 um on the short edges and 10.88 um on the long edges, so
+that every halo lies inside the die. The port-1 pins on the outer edges of the
+macros are tied off in that margin, and the pins sit on its outer edge.
+
+Macro placement
+---------------
+
+The macros are found by their master and matched to the RTL instances by the
+prefix of their names. Port 0 has all its pins on the bottom edge and on the
+lower part of the west edge, so every port-0 pin must face the channel. The
+north row keeps the bottom edge down (R0 or MY) and the south row is flipped
+(MX or R180). Neighbours are mirrored so that the west-edge pins of two macros
+share one gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - west edge
+     - north
+     - south
+     - gap to the east
+   * - 0
+     - 10.12 um
+     - bank 0, MY
+     - bank 0, R180
+     - 85.10 um, port-0 pins of both
+   * - 1
+     - 575.00 um
+     - bank 1, R0
+     - bank 1, MX
+     - 85.10 um, port-0 pins of the tag and BTB
+   * - 2
+     - 1139.88 um
+     - tag, R0
+     - BTB, MX
+     - 20.00 um, port-1 pins only
+   * - 3
+     - 1639.66 um
+     - bank 2, MY
+     - bank 2, R180
+     - 86.26 um, port-0 pins of both
+   * - 4
+     - 2205.70 um
+     - bank 3, R0
+     - bank 3, MX
+     - core edge
+
+* The north row is way 0 and the south row way 1, so a bank's two ways face
+  each other across the channel.
+* Every macro sits flush with a long edge of the core, and the outer columns
+  with the short edges, so no short row is left beside a macro.
+* Between the tag column and bank 2 only port-1 pins face each other. They are
+  tied off and need no more than the two halos, so that gap is 20 um and the
+  other three share the rest of the width.
+* Each macro keeps a 10 um halo on every side as a hard placement blockage,
+  and the tap step cuts the rows under it. No two macros come closer than two
+  halos, which the floorplan script checks together with the core edges and
+  the manufacturing grid.
+* The channel between the rows is 273.96 um (253.96 um between halos).
+
+Corridors and gap mouths
+------------------------
+
+The dispatcher, redirect and update pins (403 in all) run down the three wide
+north gaps. Each gap is a soft blockage from the core edge down to the halo
+under the row, so the global placer keeps logic out and only the port buffers
+are legalized into it. The corridors are 65.10 um and 66.26 um wide between
+the halos, outside the placeable area.
+
+The south gaps are open for cells. In run p03 global routing ran short of
+vertical tracks on 11 gcell edges where the gap between banks 0 and 1 opens
+into the channel, because the cells in the gap send their wires up. The top
+60 um of each south gap is now a soft blockage, and global routing of p04 to
+p08 has no overflow on met1 to met4.
+
+The APB slave stands in the south gaps beside its pins, and its registers and
+counters belong in the channel. Left alone, the placer packed those registers
+into the gap between banks 0 and 1 at 72% density (run p06, first try).
+During global placement the three south gaps below their mouths are now held
+at 50% density by partial blockages, which are removed before legalization.
+In p08 the gaps came out at 38%, 32% and 15%, and all 195 register-port
+registers stand in the channel.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - where
+   * - ``dsp_``, ``rdr_``, ``upd_``
+     - north
+     - the three wide north gaps
+   * - ``axi_``, ``apb_``, ``scan_``, ``clk``, ``pclk``, ``rst_n``, ``preset_n``
+     - south
+     - the three wide south gaps
+
+The short edges, the edge above and below every macro and the narrow gap carry
+no pins. Pins go on met2 and met4 at every track, which gives each gap about
+270 places for the 403 north and 260 south pins. Within those ranges the pin
+placer picks the places by wire length.
+
+Power grid
+----------
+
+The supplies are ``vccd1`` and ``vssd1``, which are also the names of the SRAM
+supply pins.
+
+============== ====== ========= ========= ===================================
+layer          width  pitch     direction where
+============== ====== ========= ========= ===================================
+met1 rails     0.48   2.72 row  along x   every row
+met4 straps    1.6    27.14     along y   channel and gaps, not over macros
+met5 straps    1.6    27.20     along x   whole block, the block's supply pins
+============== ====== ========= ========= ===================================
+
+The SRAM rings come up on met4 at the east and west edges of each macro. A
+macro grid joins them to every met5 strap that crosses, which is 14 vias on
+each of the four ring stripes. Signals use met1 to met4 only. The flow stops
+if any supply pin is left off its net or ``check_power_grid`` finds a part of
+either net unconnected.
+
+Spare cells
+-----------
+
+Four groups of 26 cells (a tie cell, five scan flops, four muxes and 16 simple
+gates) are created after global placement, two beside the aligner and two
+beside the issue queue, 60 um apart. Their inputs are tied, resets released
+and the flops clocked by ``clk``. The gates and ties are ``dont_touch``, the
+flops are not, because the clock tree builder stops at a ``dont_touch`` flop.
+A 60 um square around each group is held at 40% density during the last
+global placement, which leaves room for about 150 more cells there.
+
+Not checked yet
+---------------
+
+* Static IR drop against the 3% limit, which needs the power of the workload.
+* Routing of the corridors and the macro pins, and antenna repair at the
+  SRAM inputs.
+* Clock latency and skew at the SRAMs' ``clk0`` pins against the fetch-buffer
+  flops.

@@ -1,0 +1,10 @@
+run,id,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_gpl_um2
+stand-in netlist,s01,place,-0.154,-0.372,0.335,n/a,n/a,450428
+first real netlist,p01,place,-1.841,-1336.434,0.315,n/a,n/a,417841
+ports without tree credit,p02,place,-0.632,-221.293,0.360,n/a,n/a,410645
+setup repair at placement,p03,place,-0.318,-85.227,0.312,11,n/a,410645
+south gap mouths,p04,place,-0.267,-55.883,0.306,0,n/a,412895
+RTL update,p05,place,-0.028,-0.117,0.417,0,n/a,408338
+south gap density,p06,place,-0.127,-4.441,0.368,0,n/a,409074
+die margin for outer halos,p07,place,-0.102,-12.823,0.339,0,n/a,410063
+loop table update,p08,place,-0.150,-26.706,0.303,0,n/a,407293
