@@ -1,0 +1,50 @@
+# DFT AND FLOORPLAN CHECKS
+DFT_DIR ?= build/dft
+DFT_LAYOUT_DIR ?= $(or $(BUILD_DIR),build/ifu)
+DFT_OPENROAD ?= openroad -no_init -threads 4 -exit
+DFT_KIT = $(PDK_ROOT)/sky130A/libs.ref
+DFT_LEF_FILES ?= $(DFT_KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(DFT_KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(DFT_KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+# The utilization is taken from the cells that enter placement, before
+# repair adds any, and everything else from the placed design.
+FLOORPLAN_DEF ?= $(DFT_LAYOUT_DIR)/4_place.def
+UTILIZATION_DEF ?= $(DFT_LAYOUT_DIR)/3_pdn.def
+SCAN_NETLIST ?= $(DFT_LAYOUT_DIR)/4_place.v
+SCAN_CHAIN_LIST ?= $(DFT_LAYOUT_DIR)/scan_chains.txt
+CLOCK_DEF ?= $(DFT_LAYOUT_DIR)/5_cts.def
+CLOCK_SDC ?= constraints/ifu_func.sdc
+CLOCK_SPEF_DIR ?=
+
+DFT_FIXTURE = $(DFT_DIR)/fixture/scan_fixture_cts.def
+DFT_FIXTURE_SOURCES = $(wildcard tests/cases/fixture_*.tcl) tests/cases/fixture.sdc \
+  flow/scan_swap.tcl flow/scan_stitch.tcl
+
+.PHONY: check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clock-report clock-report-selftest
+
+check-floorplan:
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) UTILIZATION_DEF=$(UTILIZATION_DEF) LEF_FILES="$(DFT_LEF_FILES)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  $(DFT_OPENROAD) scripts/check_floorplan.tcl
+
+scan-shift:
+	SCAN_SIM="$(SCAN_SIM)" SCAN_SHIFT_DIR=$(DFT_DIR)/scan_shift \
+	  scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+
+clock-report:
+	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) LEF_FILES="$(DFT_LEF_FILES)" \
+	  $(DFT_OPENROAD) scripts/clock_report.tcl
+
+# SELF TESTS ON THE FIXTURE
+$(DFT_FIXTURE): $(DFT_FIXTURE_SOURCES)
+	DFT_DIR=$(DFT_DIR) tests/dft_selftest.sh fixture
+
+check-floorplan-selftest: $(DFT_FIXTURE)
+	DFT_DIR=$(DFT_DIR) tests/dft_selftest.sh floorplan
+
+scan-shift-selftest: $(DFT_FIXTURE)
+	SCAN_SIM="$(SCAN_SIM)" DFT_DIR=$(DFT_DIR) tests/dft_selftest.sh scan
+
+clock-report-selftest: $(DFT_FIXTURE)
+	DFT_DIR=$(DFT_DIR) tests/dft_selftest.sh clock
