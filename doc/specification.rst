@@ -325,9 +325,10 @@ The refill unit holds a prefetch buffer: one line, with its address, its state
 
 A miss registered at the end of cycle m, for line L of block X:
 
-1. Stage A makes no fetch in cycle m+1, and the block looked up in m+1 (fetched
-   in m) is cancelled: it is released and its stream's fetch pointer goes back
-   to its address.
+1. Stage A makes no fetch in cycle m+1 while X waits, and the block looked up
+   in m+1 (fetched in m) is cancelled: it is released and its stream's fetch
+   pointer goes back to its address. A redirect in m+1 that discards X lets
+   stage A fetch its target in m+1.
 The cases below are decided in cycle m from the state at the start of m. A
 prefetch beat registered at the end of m-1 counts as held, and one arriving in
 m as outstanding.
@@ -346,8 +347,10 @@ m as outstanding.
    is dropped, and no prefetch AR is loaded at the end of cycle m, so that L is
    never read on both IDs.
 6. In cases 2 to 5 a prefetch of L+1 is requested when ``CTRL.prefetch_en`` is
-   set and L+1 is not the prefetch buffer's line at the start of cycle m. The
-   request waits while a
+   set, L+1 is not the prefetch buffer's line at the start of cycle m, and the
+   demand ID is neither reading L+1 nor holding a pending request for it. A
+   waiting prefetch request is also dropped when a demand request for its line
+   is made. The request waits while a
    demand AR is pending or the prefetch ID is outstanding. A newer prefetch
    request replaces one still waiting, and a prefetch AR empties a held line.
 

@@ -1,0 +1,72 @@
+# Protocol models, checked with rumur. Run from the top of the repository:
+#   make -f models/model.mk model
+#   make -f models/model.mk model-as-written
+
+MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+RUMUR ?= rumur
+CC ?= cc
+
+MODELS := fetch_link refill refill_two_sets refill_three_blocks
+MODEL_FIXES := fetch_link:STOPPED_KEEPS_DELAY_SLOTS \
+               refill:PREFETCH_SKIPS_DEMAND_LINE \
+               refill:WAITER_KEEPS_HELD_LINE \
+               refill:ONE_INSTALL_PER_CYCLE \
+               refill:NEWER_DEMAND_REPLACES \
+               refill:MISS_SEES_AR_LOAD
+
+.PHONY: model model-as-written
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
+
+model: $(MODELS:%=$(MODEL_BUILD)/%.pass)
+
+# SIZES
+$(MODEL_BUILD)/fetch_link.m: $(MODEL_DIR)/fetch_link.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+$(MODEL_BUILD)/refill.m: $(MODEL_DIR)/refill.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+$(MODEL_BUILD)/refill_two_sets.m: $(MODEL_DIR)/refill.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  SETS: 1;/  SETS: 2;/' -e 's/^  LINES: 3;/  LINES: 4;/' \
+	    -e 's/^  NEXT_WRAPS: 1;/  NEXT_WRAPS: 0;/' $< > $@
+
+$(MODEL_BUILD)/refill_three_blocks.m: $(MODEL_DIR)/refill.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  BLOCKS: 2;/  BLOCKS: 3;/' $< > $@
+
+# CHECK
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	$(CC) -O2 -mcx16 -o $@ $< -lpthread
+
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
+	rm -f $@
+	/usr/bin/time -f 'time %e s' $< > $(MODEL_BUILD)/$*.log 2>&1 || \
+	  { grep -A3 'error trace' $(MODEL_BUILD)/$*.log; echo "$*: FAILED, see $(MODEL_BUILD)/$*.log"; exit 1; }
+	grep -q 'No error found' $(MODEL_BUILD)/$*.log
+	grep 'states,\|^time' $(MODEL_BUILD)/$*.log
+	touch $@
+
+# Each fix turned off alone must give a counterexample.
+model-as-written:
+	mkdir -p $(MODEL_BUILD)
+	status=0; \
+	for pair in $(MODEL_FIXES); do \
+	  model=$${pair%%:*}; fix=$${pair#*:}; name=$$model.no_$$fix; \
+	  sed "s/^  $$fix: 1;/  $$fix: 0;/" $(MODEL_DIR)/$$model.m > $(MODEL_BUILD)/$$name.m; \
+	  $(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m && \
+	  $(CC) -O2 -mcx16 -o $(MODEL_BUILD)/$$name.bin $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
+	  if $(MODEL_BUILD)/$$name.bin > $(MODEL_BUILD)/$$name.log 2>&1; then \
+	    echo "$$name: no counterexample"; status=1; \
+	  else \
+	    echo "$$name: $$(grep -m1 -A2 'error trace' $(MODEL_BUILD)/$$name.log | tail -n 1)"; \
+	  fi; \
+	done; \
+	exit $$status
