@@ -367,8 +367,9 @@ ID. In cycle r+1:
 
 * A demand line is installed, and written into the block waiting for it, if
   any.
-* A prefetch line with a block waiting for it at the start of cycle r is
-  installed and written into that block, and the prefetch buffer becomes
+* A prefetch line with a block waiting for it at the end of cycle r (one that
+  waited already, or whose miss registers at that edge) is installed and
+  written into that block, and the prefetch buffer becomes
   empty. With no block waiting it is held in the prefetch buffer and is not
   installed.
 * A line with an error response (SLVERR or DECERR) is never installed and takes
