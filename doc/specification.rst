@@ -101,8 +101,8 @@ For a redirect with delay slots still to deliver, the target packet follows the
 fourth delay slot, and the bound counts from F, the later of the redirect cycle
 and the cycle in which the last block of the delay slots is fetched: the target
 packet of k blocks (1 to 3) is sent by cycle F + 2 + k, or in the cycle after
-the fourth delay slot is sent if that is later. The bound holds when every
-lookup from the redirect to the target packet hits and a credit is in hand.
+the fourth delay slot is sent if that is later. The bound holds when no block waits on a miss at the redirect, every lookup
+from the redirect to the target packet hits, and a credit is in hand.
 
 Fetch buffer and streams
 ------------------------
