@@ -1,0 +1,464 @@
+// Fetch control: redirects, the two fetch streams and stage A.
+module ifu_fetch_ctrl #(
+  parameter int FETCH_BLOCKS = 6
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // REDIRECT
+  input  logic                                rdr_valid,
+  input  logic                                rdr_flush,
+  input  logic [23:1]                         rdr_target,
+  input  logic [4:0]                          rdr_packet_id,
+
+  // STAGE A
+  input  logic                                port_busy,
+  input  logic                                sweeping,
+  output logic                                a_read,
+  output logic [11:4]                         a_index,
+
+  // STAGE M
+  input  logic                                m_hit,
+  input  logic                                m_miss,
+  output logic                                m_valid,
+  output logic [23:4]                         m_addr,
+
+  // REFILL
+  input  logic                                fill_valid,
+  input  logic [23:4]                         fill_addr,
+  output logic                                wait_valid,
+  output logic [23:4]                         wait_addr,
+
+  // FETCH BUFFER
+  output logic [FETCH_BLOCKS-1:0]             alloc,
+  output logic [FETCH_BLOCKS-1:0]             lookup,
+  output logic                                lookup_hit,
+  output logic [FETCH_BLOCKS-1:0]             refill,
+  output logic [2:0][FETCH_BLOCKS-1:0]        window_select,
+
+  // ALIGNER
+  input  logic                                issue,
+  input  logic                                issue_error,
+  input  logic [2:1]                          advance,
+  input  logic                                switch_stream,
+  input  logic                                predict,
+  input  logic [23:4]                         predict_block,
+  input  logic [4:0]                          packet_id,
+  input  logic                                target_pending,
+  output logic                                run,
+  output logic                                flush_go,
+  output logic                                target_go,
+  output logic [2:0]                          target_delay,
+  output logic [23:1]                         redirect_target,
+
+  // ISSUE QUEUE
+  output logic                                queue_flush,
+  output logic                                queue_discard,
+
+  // STATUS
+  output logic                                st_idle,
+  output logic                                st_stopped,
+  output logic                                ev_redirect
+);
+
+  localparam int B = FETCH_BLOCKS;
+
+  typedef logic [B-1:0]        block_mask_t;
+  typedef logic [B-1:0][B-1:0] block_list_t;
+
+  // STATE
+  logic        idle_q;
+  logic        stopped_q;
+  logic        held_q;                         // redirect held over the sweep
+  logic [23:1] held_target_q;
+  block_list_t current_q;                      // blocks of C in fetch order, one-hot each
+  block_list_t target_q;                       // blocks of T
+  logic [23:4] current_base_q;                 // fetch pointer is base plus step
+  logic        current_step_q;
+  logic [23:4] target_base_q;
+  logic        target_step_q;
+  logic        m_live_q;                       // a block was fetched last cycle
+  block_mask_t m_block_q;
+  logic [23:4] m_addr_q;
+  logic        miss_q;                         // a miss was registered last cycle
+  logic        wait_q;
+  block_mask_t wait_block_q;
+  logic [23:4] wait_addr_q;
+
+  logic [23:4] current_ptr;
+  logic [23:4] target_ptr;
+
+  // STREAM MEMBERSHIP
+  block_mask_t in_current;
+  block_mask_t in_target;
+  block_mask_t free;
+
+  always_comb begin
+    in_current = '0;
+    in_target = '0;
+    for (int k = 0; k < B; k++) begin
+      in_current = in_current | current_q[k];
+      in_target = in_target | target_q[k];
+    end
+  end
+
+  assign free = ~(in_current | in_target);
+
+  // REDIRECT DECODE
+  // d is the number of packets aligned after R. It is found by comparing R
+  // with the last ids handed out, both with and without this cycle's issue,
+  // so that the late issue only picks between two early results.
+  logic       go_fresh;
+  logic       go_held;
+  logic       go;
+  logic       forced_flush;
+  logic [4:0] recent;                          // R equals packet_id minus m
+  logic       slots_done;
+  logic [2:0] delay_before;
+  logic [2:0] delay_after;
+
+  assign go_fresh = rdr_valid & ~sweeping;
+  assign go_held = held_q & ~sweeping & ~rdr_valid;
+  assign go = go_fresh | go_held;
+  assign redirect_target = rdr_valid ? rdr_target : held_target_q;
+  assign forced_flush = held_q | rdr_flush | idle_q;
+
+  for (genvar m = 0; m < 5; m++) begin : g_recent
+    assign recent[m] = (rdr_packet_id == 5'(packet_id - 5'(m)));
+  end
+
+  assign slots_done = issue ? ~(|recent[3:0]) : ~(|recent[4:1]);
+  assign delay_before = recent[1] ? 3'd4 : recent[2] ? 3'd3 : recent[3] ? 3'd2 : 3'd1;
+  assign delay_after = recent[0] ? 3'd4 : recent[1] ? 3'd3 : recent[2] ? 3'd2 : 3'd1;
+  assign target_delay = issue ? delay_after : delay_before;
+
+  // A redirect on a stopped unit discards queued packets by id for any d,
+  // which keeps the delay slots of R, and restarts everything else.
+  assign queue_flush = go & forced_flush;
+  assign queue_discard = go & ~forced_flush & (stopped_q | slots_done);
+  assign flush_go = queue_flush | queue_discard;
+  assign target_go = go & ~flush_go;
+  assign run = ~idle_q & ~stopped_q;
+  assign ev_redirect = rdr_valid;
+  assign st_idle = idle_q;
+  assign st_stopped = stopped_q;
+
+  // STAGE A
+  // The stream is chosen from registers. In the cycle that the fourth delay
+  // slot issues, a fetch for the old current stream would be released at once,
+  // so it is not made.
+  logic        port_free;
+  logic        any_free;
+  logic        pick_target;
+  logic        current_surplus;                // C holds more than three blocks
+  logic        target_surplus;
+  logic        plain_ok;
+  logic        wait_in_target;
+  logic        wait_in_current;
+  logic        redirect_room;
+  logic        redirect_ok;
+  logic        fetch_current;                  // appended to C
+  logic        fetch_target;                   // appended to T
+  logic        fetch_redirect;                 // target fetched for a partial redirect
+  logic        steal;                          // youngest block of C taken for T
+  logic        steal_switched;                 // youngest block of the old T, after the switch
+  logic        use_target_block;
+  block_mask_t youngest;
+  block_mask_t target_youngest;
+  block_mask_t free_first;
+  block_mask_t target_first;
+  block_mask_t plain_block;
+  block_mask_t alloc_block;
+  block_mask_t steal_mask;
+  block_mask_t steal_switched_mask;
+
+  assign port_free = ~port_busy & ~sweeping;
+  assign any_free = |free;
+  assign pick_target = target_pending & ~(|target_q[B - 4]);
+  assign current_surplus = |current_q[3];
+  assign plain_ok = port_free & ~go & run & ~wait_q;
+  assign wait_in_target = |(wait_block_q & in_target);
+  assign wait_in_current = |(wait_block_q & in_current);
+  assign fetch_current = plain_ok & ~pick_target & any_free;
+  assign fetch_target = plain_ok & pick_target & (any_free | current_surplus);
+
+  // The switch of this cycle acts before a partial redirect, so the old T is
+  // then C, none of its blocks is discarded, and a steal takes its youngest
+  // block. A waiting block that the switch releases still holds stage A for
+  // this cycle.
+  assign redirect_room = any_free | (switch_stream ? target_surplus : ((|in_target) | current_surplus));
+  assign redirect_ok = ~wait_q | (~switch_stream & wait_in_target);
+  assign fetch_redirect = port_free & redirect_room & redirect_ok;
+  assign steal = ~any_free & (fetch_target | (target_go & fetch_redirect & ~switch_stream & ~(|in_target)));
+  assign steal_switched = ~any_free & target_go & fetch_redirect & switch_stream;
+
+  logic        a_fetch;                        // a block is allocated and looked up
+  logic [23:4] stream_addr;
+  logic [23:4] a_addr;
+
+  // The redirect pin passes through the last mux only.
+  assign a_read = port_free & (go | (run & ~wait_q & (any_free | (pick_target & current_surplus))));
+  assign stream_addr = held_q ? held_target_q[23:4] : (pick_target ? target_ptr : current_ptr);
+  assign a_addr = rdr_valid ? rdr_target[23:4] : stream_addr;
+  assign a_index = a_addr[11:4];
+  assign a_fetch = flush_go ? port_free : target_go ? fetch_redirect : (fetch_target | (fetch_current & ~switch_stream));
+
+  // BLOCK ALLOCATION
+  // A free block goes first, then a block of T that the redirect discards,
+  // and otherwise the youngest block of C. T never holds more than B - 3
+  // blocks.
+  always_comb begin
+    youngest = '0;
+    for (int k = 3; k < B; k++) begin
+      if (|current_q[k]) begin
+        youngest = current_q[k];
+      end
+    end
+    target_youngest = '0;
+    for (int k = 3; k < B - 3; k++) begin
+      if (|target_q[k]) begin
+        target_youngest = target_q[k];
+      end
+    end
+  end
+
+  assign target_surplus = |target_youngest;
+
+  assign free_first = free & (~free + 1'b1);
+  assign target_first = in_target & (~in_target + 1'b1);
+  assign plain_block = any_free ? free_first : youngest;
+  assign use_target_block = go & ~any_free & (|in_target) & ~(target_go & switch_stream);
+  assign alloc_block = use_target_block ? target_first : steal_switched ? target_youngest : plain_block;
+  assign alloc = a_fetch ? alloc_block : '0;
+  assign steal_mask = steal ? youngest : '0;
+  assign steal_switched_mask = steal_switched ? target_youngest : '0;
+
+  // STAGE M
+  logic m_in_current;
+  logic m_in_target;
+  logic m_discard;
+  logic cancel;                                 // newest block cancelled after a miss
+  logic wait_discard;
+  logic refill_hit;
+
+  assign m_in_current = |(m_block_q & in_current);
+  assign m_in_target = |(m_block_q & in_target);
+  assign m_discard = flush_go | (switch_stream & m_in_current) | (~switch_stream & target_go & m_in_target)
+                   | (|(m_block_q & (steal_mask | steal_switched_mask)));
+  assign m_valid = m_live_q & ~miss_q & ~m_discard;
+  assign cancel = m_live_q & miss_q;
+  assign m_addr = m_addr_q;
+  assign lookup = m_live_q ? m_block_q : '0;
+  // A discarded block leaves its stream in the same cycle and is cleared
+  // when it is allocated again, so its fill flag may follow the raw hit.
+  assign lookup_hit = m_hit;
+
+  assign wait_discard = flush_go | (switch_stream & wait_in_current) | (~switch_stream & target_go & wait_in_target);
+  assign refill_hit = fill_valid & wait_q & (fill_addr == wait_addr_q);
+  assign refill = refill_hit ? wait_block_q : '0;
+  assign wait_valid = wait_q;
+  assign wait_addr = wait_addr_q;
+
+  // STREAM LISTS
+  // Every candidate is formed from early signals, and the aligner's issue,
+  // switch and the redirect decode only choose among them at the end.
+  block_list_t current_kept;
+  block_list_t current_shifted;
+  block_list_t target_kept;
+  block_list_t current_d;
+  block_list_t target_d;
+  block_list_t restart;                        // list holding only the new block
+  block_mask_t cancel_mask;
+
+  assign cancel_mask = cancel ? m_block_q : '0;
+
+  function automatic block_list_t append(block_list_t list, block_mask_t entry, logic enable);
+    block_list_t result;
+    logic placed;
+    result = list;
+    placed = ~enable;
+    for (int k = 0; k < B; k++) begin
+      if (!placed && !(|list[k])) begin
+        result[k] = entry;
+        placed = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic block_list_t remove(block_list_t list, block_mask_t mask);
+    block_list_t result;
+    for (int k = 0; k < B; k++) begin
+      result[k] = list[k] & ~mask;
+    end
+    return result;
+  endfunction
+
+  // A cancelled or stolen block is the newest of its stream, so it is never
+  // one that the aligner releases, and removing it leaves the list in order.
+  assign current_kept = remove(append(current_q, free_first, fetch_current), cancel_mask);
+  assign target_kept = remove(append(target_q, plain_block, fetch_target), cancel_mask);
+
+  always_comb begin
+    for (int k = 0; k < B; k++) begin
+      if (issue & advance[2]) begin
+        current_shifted[k] = (k + 2 < B) ? current_kept[(k + 2) % B] : '0;
+      end else if (issue & advance[1]) begin
+        current_shifted[k] = (k + 1 < B) ? current_kept[(k + 1) % B] : '0;
+      end else begin
+        current_shifted[k] = current_kept[k];
+      end
+    end
+  end
+
+  always_comb begin
+    restart = '0;
+    restart[0] = alloc_block;
+  end
+
+  always_comb begin
+    if (flush_go) begin
+      current_d = port_free ? restart : '0;
+    end else if (switch_stream) begin
+      current_d = remove(target_kept, steal_switched_mask);
+    end else begin
+      current_d = remove(current_shifted, steal_mask);
+    end
+    if (flush_go) begin
+      target_d = '0;
+    end else if (target_go) begin
+      target_d = fetch_redirect ? restart : '0;
+    end else if (switch_stream) begin
+      target_d = '0;
+    end else begin
+      target_d = target_kept;
+    end
+  end
+
+  // FETCH POINTERS
+  // A pointer is kept as a base and a one-block step, so that a redirect
+  // loads the target block without an incrementer behind the late redirect
+  // decode. The sum is formed from registers only. The blocks of a stream are
+  // consecutive, so the youngest block of a stream lies one below its pointer.
+  logic [23:4] current_back;
+  logic [23:4] target_back;
+  logic [23:4] current_base_next;
+  logic        current_step_next;
+  logic [23:4] target_base_next;
+  logic        target_step_next;
+  logic [23:4] current_base_d;
+  logic        current_step_d;
+  logic [23:4] target_base_d;
+  logic        target_step_d;
+
+  assign current_ptr = current_base_q + 20'(current_step_q);
+  assign target_ptr = target_base_q + 20'(target_step_q);
+  assign current_back = current_base_q - {19'b0, ~current_step_q};
+  assign target_back = target_base_q - {19'b0, ~target_step_q};
+
+  always_comb begin
+    current_base_next = current_base_q;
+    current_step_next = current_step_q;
+    if (cancel & m_in_current) begin
+      current_base_next = m_addr_q;
+      current_step_next = 1'b0;
+    end else if (steal) begin
+      current_base_next = current_back;
+      current_step_next = 1'b0;
+    end else if (fetch_current) begin
+      current_base_next = current_ptr;
+      current_step_next = 1'b1;
+    end
+    target_base_next = target_base_q;
+    target_step_next = target_step_q;
+    if (cancel & m_in_target) begin
+      target_base_next = m_addr_q;
+      target_step_next = 1'b0;
+    end else if (steal_switched) begin
+      target_base_next = target_back;
+      target_step_next = 1'b0;
+    end else if (fetch_target) begin
+      target_base_next = target_ptr;
+      target_step_next = 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (flush_go) begin
+      current_base_d = redirect_target[23:4];
+      current_step_d = port_free;
+    end else if (switch_stream) begin
+      current_base_d = target_base_next;
+      current_step_d = target_step_next;
+    end else begin
+      current_base_d = current_base_next;
+      current_step_d = current_step_next;
+    end
+    if (target_go) begin
+      target_base_d = redirect_target[23:4];
+      target_step_d = fetch_redirect;
+    end else if (predict) begin
+      target_base_d = predict_block;
+      target_step_d = 1'b0;
+    end else begin
+      target_base_d = target_base_next;
+      target_step_d = target_step_next;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 3; w++) begin
+      window_select[w] = current_q[w];
+    end
+  end
+
+  // REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_q <= 1'b1;
+      stopped_q <= 1'b0;
+      held_q <= 1'b0;
+      current_q <= '0;
+      target_q <= '0;
+      current_base_q <= '0;
+      current_step_q <= 1'b0;
+      target_base_q <= '0;
+      target_step_q <= 1'b0;
+      m_live_q <= 1'b0;
+      m_block_q <= '0;
+      miss_q <= 1'b0;
+      wait_q <= 1'b0;
+      wait_block_q <= '0;
+    end else begin
+      idle_q <= idle_q & ~go;
+      stopped_q <= ~go & (stopped_q | issue_error);
+      held_q <= (held_q | rdr_valid) & sweeping;
+      current_q <= current_d;
+      target_q <= target_d;
+      current_base_q <= current_base_d;
+      current_step_q <= current_step_d;
+      target_base_q <= target_base_d;
+      target_step_q <= target_step_d;
+      m_live_q <= a_fetch;
+      m_block_q <= alloc_block;
+      miss_q <= m_valid & m_miss;
+      if (m_valid & m_miss) begin
+        wait_q <= 1'b1;
+        wait_block_q <= m_block_q;
+      end else if (refill_hit | wait_discard) begin
+        wait_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rdr_valid & sweeping) begin
+      held_target_q <= rdr_target;
+    end
+    m_addr_q <= a_addr;
+    if (m_valid & m_miss) begin
+      wait_addr_q <= m_addr_q;
+    end
+  end
+
+endmodule
