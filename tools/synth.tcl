@@ -50,7 +50,10 @@ if {[llength $clock_gates]} {
 }
 
 # BUILD
-synthesize -effort high
+# The inner stages go beside the netlist, where the equivalence check takes them as hints.
+set stages_dir [file rootname $option(netlist)]_stages
+file delete -force $stages_dir
+synthesize -effort high -stages $stages_dir
 report_results > $option(report_dir)/synth_results.txt
 report_estimate > $option(report_dir)/synth_estimate.txt
 report_cell_usage > $option(report_dir)/synth_cells.txt
