@@ -1,0 +1,20 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/equiv.mk
+-include flow/checks.mk
+-include tb/bench.mk
+-include models/model.mk
+include ci.mk
+
+.PHONY: help
+
+help:
+	@echo "make ci              checks of every landing: lock, design, bench, flow to placement, equivalence, early sign-off"
+	@echo "make bench           the testbench on the RTL"
+	@echo "make place           synthesis, floor plan, power grid and placement"
+	@echo "make equiv           placed netlist against the RTL"
+	@echo "make check-floorplan placed design against the floor-plan and scan targets"
+	@echo "make model           protocol models (outside CI)"

@@ -1,0 +1,240 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan. Each worked concrete cases through
+it and reported only faults with a failing case. A second round of cases came
+later from a reading of the plan and the requirements. Every finding below has
+a fix in the specification or the floorplan, or the reason why none is needed,
+and a test or run that covers it. Test names are runs of the testbench
+(``+test=NAME``) unless another script is named.
+
+Severity is serious where the case breaks function or a target, and minor
+where it costs rate, area or margin.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - serious
+     - Fetch supplies exactly 128 bits a cycle. Alternating 192- and 64-bit
+       packets at four blocks gave 667 packets per 1000 cycles, and three
+       256-bit packets then six 64-bit ones at six blocks gave 900. No depth
+       sustains a packet a cycle for every mix that averages 128 bits.
+     - The rate is stated with a burst bound (running excess over 128 bits
+       within 256 bits). Only depths 6 to 8 keep it, and the reference model
+       takes the depth as a parameter.
+     - ``workload`` prints ``packets_per_kcycle`` on the 256, 256, 64, 64, 64,
+       64 window, held to at least 990 by a sign-off goal; random mixes are
+       printed as further figures.
+   * - O2
+     - serious
+     - A one-packet loop body at halfword 4 refetches partly used blocks. A
+       predicted branch that learns where its fourth delay slot ends only
+       from predecode brings its target to the aligner late.
+     - The prediction acts when the aligner issues the branch packet, and the
+       first target block is fetched in the next cycle, four packets ahead of
+       need. The fall-through stream is fetched on until the fourth delay slot
+       issues, with the target stream limited to ``B - 3`` blocks, so no
+       recorded end is needed. The loop rate is stated from block alignment
+       and measured.
+     - ``workload`` prints ``loop_packets_per_kcycle``; ``predict`` runs
+       BTB-predicted branches and table-predicted loops against the model on
+       every cycle.
+   * - O3
+     - serious
+     - A one- or two-packet loop needs branches inside delay slots, so two to
+       four targets would be pending at once, which one delay count cannot
+       track.
+     - Program rule: no branch in the delay slots of a taken branch. The
+       shortest loop is the loop-end packet and its four delay slots. A
+       prediction is ignored while a target is pending.
+     - ``predict`` runs a five-packet loop through its final iteration.
+   * - O4
+     - minor
+     - Demand line X then prefetched X+1: X+1 went through the cache and cost
+       two idle cycles, and a late prefetch caused a second request and a
+       second install in the other way.
+     - The prefetched line is held in the refill unit's line buffer and
+       forwarded from there; a miss on a line being read waits for that read.
+       A line is installed only after its own lookup missed.
+     - ``miss`` counts AR requests per line while outstanding and checks the
+       ways of each set; the refill model in the protocol models checks the
+       same properties exhaustively.
+   * - O5
+     - minor
+     - A redirect two cycles after the branch, with unaligned 256-bit delay
+       slots: four blocks of delay slots are unfetched, so the target cannot
+       appear within five cycles of the redirect.
+     - The remaining delay-slot blocks are fetched first, and the bound counts
+       from the later of the redirect and the fetch of the last delay-slot
+       block.
+     - ``redirect`` asserts the bound in those terms, with early and late
+       redirects.
+   * - L1
+     - serious
+     - ``rst_n`` rises and the start redirect comes while the synchronizer
+       still holds reset, so it is lost and fetch never starts. A redirect in
+       sweep cycle 10 reads unswept tags.
+     - The specification names S0 as the first cycle in which a redirect is
+       taken. One taken during the sweep is held, the latest winning, and is
+       served after it. No lookup is made during the sweep.
+     - ``reset`` redirects in S0 and during the sweep; the four-state reset
+       simulation shows no unknown control output.
+   * - L2
+     - serious
+     - The first redirect after reset, and recovery after ``dsp_error``, name
+       a packet whose four delay slots do not exist.
+     - ``rdr_flush`` restarts without delay slots. After an error packet
+       nothing issues until a redirect, which then acts as a flush.
+     - ``reset`` starts with a flush; ``miss`` returns error responses and
+       recovers with a flush.
+   * - L3
+     - serious
+     - ``rst_n`` pulses with four packets in a stalled dispatcher. Credits
+       return to 4, four more come back, and the count overflows. Reads still
+       outstanding on one ID return after reset and are installed under a new
+       miss's tag.
+     - ``rst_n`` is also the dispatcher's credit reset and the AXI4 port's
+       ARESETn, as the integration notes state.
+     - ``reset`` asserts ``rst_n`` alone in mid-traffic with credits out and
+       reads outstanding, with the testbench's dispatcher and AXI4 models
+       reset by ``rst_n``.
+   * - L4
+     - serious
+     - ``preset_n`` alone while a request is in the ``clk`` synchronizer
+       clears address and data, and the ``clk`` side acts on cleared fields.
+       ``rst_n`` alone clears read data that the ``pclk`` side is about to
+       return.
+     - The crossing's holding registers have no reset and change only on
+       launch or capture. Each side waits for the other's synchronized
+       handshake signal to be low after its reset.
+     - ``registers`` asserts each reset alone in each cycle of a register
+       transfer, at minimum length, from a random start state.
+   * - L5
+     - serious
+     - A delay slot spans line L (a miss) and L+1 while the redirect's target
+       fills the free blocks. A contiguous ring window either takes a target
+       block as the tail of the delay slot or waits forever.
+     - Blocks are kept per stream in fetch order, and the target stream holds
+       at most ``B - 3`` blocks until the fourth delay slot issues.
+     - ``miss`` redirects while a delay-slot block misses; the model runs at
+       depths 6 to 8.
+   * - L6
+     - minor
+     - After the next dispatcher stepping about one credit is in hand at full
+       rate, so each loop-end packet waits two cycles and a five-packet loop
+       runs below a packet a cycle.
+     - Stated in the specification; the straight-line rate is kept and the
+       revision's loop rate is measured.
+     - The revision's workload prints its loop rate.
+   * - L7, B5
+     - minor
+     - The depth rule compared synthesized cells with 36,000, which is the
+       placed count, so depth 7 would give about 38,700 placed cells.
+     - The depth is chosen by the placed count (synthesis plus the growth
+       measured at the first placement) nearest 36,000, among 6 to 8.
+     - The run record of the first synthesis and placement gives the counts.
+   * - B1
+     - serious
+     - Port 1's ``csb1`` and ``addr1`` pins on the right edge and ``clk1`` on
+       the top edge of eight of ten macros face an abutting macro or the core
+       edge, so they cannot be tied off.
+     - Every macro keeps a 10 um routing halo, and no two macros abut.
+     - ``make check-floorplan`` (halos, orientation); LVS in sign-off.
+   * - B2
+     - serious
+     - About 400 north pins run down three 85 um gaps while the gaps were
+       counted as placement area, so the true density was 52 to 59%.
+     - The north gaps are pin corridors with placement blocked, outside the
+       placeable area, and the core is sized from that.
+     - ``make check-floorplan`` (utilization by the plan's definition) and
+       the global-route overflow in the run record.
+   * - B3
+     - minor
+     - The APB slave and the registers in one south gap would sit at 76%
+       local density.
+     - Only the ``pclk`` half of the APB slave stands in a gap; registers and
+       counters are in the channel.
+     - Placement picture and region density in the run record.
+   * - B4
+     - minor
+     - The area estimate left out about 12,000 tap cells, so the real start
+       was 47.7%.
+     - Taps are counted in the estimate and in the definition.
+     - ``make check-floorplan``.
+   * - B6
+     - minor
+     - SRAM falling edge to the fetch buffer, with setup, predecode, fan-out
+       and derate, summed to 6.03 ns against 5.875 ns.
+     - Way mux at the fetch buffer, tag compare in parallel with the wire,
+       predecode after the buffer, and the SRAMs' ``clk0`` pins and the
+       fetch-buffer flops within 0.3 ns.
+     - Placed timing of these paths in the run records; ``make clock-report``.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - The core cannot compute the fall-through address after a mispredicted
+       taken branch, because expanded instructions hide their size: after a
+       two-instruction packet at 0x1000 the next packet may be at 0x1004,
+       0x1006 or 0x1008.
+     - ``dsp_length`` gives every packet's size in halfwords, minus one, and
+       the specification defines the fall-through address from it.
+     - Every run compares ``dsp_length`` with the model; ``predict`` builds
+       its mispredict redirects from it.
+   * - S2
+     - serious
+     - ``rst_n`` alone during a register access: the ``pclk`` side holds its
+       request for an acknowledge that never comes, and the ``clk`` side
+       waits for the request to fall, so ``apb_pready`` stays low.
+     - A ``clk``-side ready flag is synchronized into ``pclk``. While it is
+       low, pending and new accesses end with ``apb_pslverr`` and the request
+       drops. The minimum ``rst_n`` length covers it.
+     - ``registers`` asserts ``rst_n`` in each cycle of a transfer.
+   * - S3
+     - serious
+     - The BTB had room for a one-bit tag. A false hit on a recorded
+       delay-slot end could stop the fall-through, so a long packet never
+       completes and no redirect comes.
+     - The entry holds the full 12-bit tag, the branch packet's position and
+       a 16-bit target within the branch's 128 KB region. Nothing stops the
+       fall-through before the fourth delay slot issues. A predicted packet
+       that holds no taken branch is redirected by the core.
+     - ``predict`` trains stale entries and checks recovery against the
+       model.
+   * - S4
+     - serious
+     - The frozen base gave the revision no reliable way to see a loop-end
+       branch: the tables mark it only after training.
+     - The base aligner decodes loop-end branches from the instructions and
+       drives ``dsp_loop_end``. The revision adds only the credit comparison.
+     - Every run compares ``dsp_loop_end`` with the model.
+   * - S5
+     - serious
+     - Next-line prefetch installed line L+1 in way 1 while way 0 held it,
+       losing a useful line and leaving two copies.
+     - A prefetched line is not installed on return. It is held and installed
+       only when a lookup of it misses, so it can never sit in both ways.
+     - ``miss`` checks the ways of each set; the refill protocol model checks
+       that no line is installed twice.

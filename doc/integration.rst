@@ -1,0 +1,181 @@
+Aldeburgh-IFU integration notes
+===============================
+
+Aldeburgh-IFU is hardened as one flat block, ``ifu``, on sky130hd. It holds
+its ten SRAM macros and runs on two asynchronous clocks. The dispatcher, with
+its redirects and target-buffer updates, meets it on the north edge, and the
+AXI4 interconnect and the APB register bus on the south edge. Ports and their
+cycle rules are tabled in the interface document.
+
+Clocks
+------
+
+==== ======================= ============= ===========================
+port domain                  func period   shift period
+==== ======================= ============= ===========================
+clk  everything but the APB  12.5 ns       50 ns
+     slave
+pclk APB slave only          40 ns         50 ns
+==== ======================= ============= ===========================
+
+* ``pclk`` is asynchronous to ``clk`` and needs no phase relation to it. The
+  block crosses between them itself, by a request and acknowledge handshake
+  with two-flop synchronizers.
+* Both clocks must run while either reset is asserted, because the reset
+  lengths below are counted in clock cycles and the handshake clears itself
+  through the synchronizers.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``preset_n`` the ``pclk`` half of the
+register port. Both are active low, asserted asynchronously and released
+inside the block through a two-flop synchronizer each. The chip may therefore
+release them without regard to either clock.
+
+* ``rst_n`` must also be the dispatcher's credit reset and the AXI4 port's
+  ARESETn. The block starts with four credits and no reads outstanding after
+  it, and a dispatcher or interconnect that kept state across it would
+  overflow the credit count or return a beat for a read the block has
+  forgotten.
+* ``preset_n`` must also reset the APB master. A master that held an access
+  phase across ``preset_n`` would see that access start again after the
+  release, and a write would be performed a second time.
+* Each reset must be held for at least four cycles of ``pclk`` and four cycles
+  of ``clk``, which is 160 ns at the functional clocks. This lets the ``pclk``
+  side see a ``clk``-side reset and drop a pending request.
+
+After ``rst_n`` is released the ``clk`` domain leaves reset at the second
+rising edge of ``clk``, then clears the tags and the target buffer in 256
+cycles (3.2 us). The first redirect (with ``rdr_flush``) can be given from
+that first cycle on and is held until the sweep ends.
+
+A register access whose access phase begins too soon after a release ends
+with ``apb_pslverr`` and has no effect. The table gives the waits after which
+an access is served. A late synchronizer resolution can add one cycle of the
+receiving clock, so we advise software to wait 200 ns after the later of the
+two releases.
+
+============ ================================ =====================
+release of   access served from               at functional clocks
+============ ================================ =====================
+rst_n        3 ``clk`` and 2 ``pclk`` cycles  117.5 ns
+preset_n     4 ``pclk`` cycles                160 ns
+============ ================================ =====================
+
+Register port
+-------------
+
+The APB slave is the only logic on ``pclk``. It accepts one access at a time
+and passes it to the registers in the ``clk`` domain. At the functional clocks
+an access takes one setup cycle and five access cycles, 240 ns in all.
+
+* ``apb_pready`` is high for exactly one cycle per access and is low while
+  ``preset_n`` is asserted.
+* An access ends with ``apb_pslverr`` when its address is unmapped or not word
+  aligned, or when the ``clk`` domain is in reset or has not yet become ready.
+* Writes to the read-only registers (``STATUS`` and ``ID``) are ignored
+  without an error.
+* ``apb_prdata`` is zero for writes and errors. It holds its value between
+  accesses.
+* When ``rst_n`` is asserted during an access that the ``clk`` side has not
+  yet made, the access ends with ``apb_pslverr``. An access that it has made
+  ends normally, and the reset then clears whatever a write had set.
+* When ``preset_n`` is asserted during an access, the block forgets the
+  access, but a write that had already reached the ``clk`` side is still
+  performed.
+
+AXI4 read port
+--------------
+
+Every read is a single 128-bit beat of one 16-byte line. The block has no
+ports for the AR signals below, and the interconnect must take them at these
+values.
+
+======== ========= ==============================================
+signal   value     meaning
+======== ========= ==============================================
+ARLEN    0         one beat
+ARSIZE   3'b100    16 bytes
+ARBURST  2'b01     INCR
+ARCACHE  4'b0010   normal non-cacheable
+ARPROT   3'b100    instruction, secure, privilege not marked
+======== ========= ==============================================
+
+* ``axi_araddr`` is a 24-bit byte address with bits ``[3:0]`` zero. The
+  interconnect places the 16 MB program space in the chip's address map.
+* ``axi_arid`` is 0 for demand reads and 1 for prefetches. Each ID has at most
+  one read outstanding, and beats of the two IDs may return in either order.
+* ``axi_rlast`` is not used. A beat with SLVERR or DECERR is not installed in
+  the cache, and the packet that needed it leaves with ``dsp_error``.
+
+Pins
+----
+
+The block is a 2.5:1 rectangle with its long edges north and south. The pins
+stand in the gaps between the macro columns. The short edges carry no pins.
+
+======= ===================================================== ======
+edge    ports                                                 count
+======= ===================================================== ======
+north   ``dsp_*``, ``rdr_*``, ``upd_*``                       403
+south   ``axi_*``, ``apb_*``, ``clk``, ``pclk``, ``rst_n``,   260
+        ``preset_n``, ``scan_*``
+east    none                                                  0
+west    none                                                  0
+======= ===================================================== ======
+
+Signals use met1 to met4 only, and met5 is left for chip power.
+
+Power
+-----
+
+The block has one supply pair, ``vccd1`` and ``vssd1``. Its own grid is made
+of met1 rails under the cell rows and met4 straps. The met4 straps and the
+macros' met4 rings connect up to met5 straps over the whole block, which are
+its supply pins and join the chip's met5 power.
+
+* The static IR drop of the block is held within 3% on each rail. This is the
+  block's share of the chip's budget, because the drops of the chip grid and
+  the block grid add.
+* The drop is computed with 4 mW for each SRAM macro (40 mW for the ten) and
+  the standard cells' power from the testbench workload.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, in eight chains. Chains 0 to 6 shift on
+``clk`` and chain 7 on ``pclk``, with ``scan_in[k]`` and ``scan_out[k]`` at
+the ends of chain k.
+
+======================= ========= ==========
+mode                    scan_mode scan_en
+======================= ========= ==========
+functional              0         0
+shift                   1         1
+capture                 1         0
+======================= ========= ==========
+
+* ``scan_mode`` bypasses both reset synchronizers, so ``rst_n`` and
+  ``preset_n`` act directly on the flops. They must be held high during shift.
+* ``scan_mode`` also holds every clock gate open.
+
+Port budgets
+------------
+
+The budgets are the time taken outside the block, counted from the clock edge
+at the block's registers. Inputs are assumed driven by a
+``sky130_fd_sc_hd__buf_4`` and outputs loaded with 10 fF.
+
+============= =================== ===== ============ ============= ===============
+interface     ports               clock input delay  output delay  left in block
+============= =================== ===== ============ ============= ===============
+dispatcher    ``dsp_*``           clk   5.0 ns       5.0 ns        7.5 ns
+redirect      ``rdr_*``           clk   6.25 ns      none          6.25 ns
+update        ``upd_*``           clk   6.25 ns      none          6.25 ns
+AXI4 read     ``axi_*``           clk   5.6 ns       5.6 ns        6.9 ns
+register port ``apb_*``           pclk  16 ns        16 ns         24 ns
+============= =================== ===== ============ ============= ===============
+
+The redirect inputs have the tightest budget, because the target drives the
+SRAM address pins in the same cycle.

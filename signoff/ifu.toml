@@ -1,0 +1,76 @@
+include = "signoff/ifu.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ifu/1_synth.v"
+def = "build/ifu/6_final.def"
+gds = "build/ifu/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ifu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ifu_shift.sdc"]
+
+# MACROS
+# The run-time copy of the SRAM abstract carries antenna gate areas on its inputs.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/ifu/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/wmask0*"]
+reason = "the SRAM view sets a 0.04 ns transition limit on its address and mask pins that no cell of the kit can drive; they are held to the SDC's 0.75 ns"
+
+# TEST PORTS
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# FUNCTIONAL PORTS IN SHIFT MODE
+[[timing.port]]
+name = "dsp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "rdr_*"
+modes = ["shift"]
+input_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "upd_*"
+modes = ["shift"]
+input_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floor plan and the chains are stitched after global placement"
