@@ -102,7 +102,9 @@ fourth delay slot, and the bound counts from F, the later of the redirect cycle
 and the cycle in which the last block of the delay slots is fetched: the target
 packet of k blocks (1 to 3) is sent by cycle F + 2 + k, or in the cycle after
 the fourth delay slot is sent if that is later. The bound holds when no block waits on a miss at the redirect, every lookup
-from the redirect to the target packet hits, and a credit is in hand.
+from the redirect to the target packet hits, and a credit is in hand. The k
+fetches count only cycles in which no refill write takes the SRAM port. The
+same bound applies to a redirect that finds its fourth delay slot still queued.
 
 Fetch buffer and streams
 ------------------------
@@ -250,7 +252,8 @@ served in the first cycle after the sweep, unless a redirect in that cycle
 replaces it. A redirect taken while the unit is idle, or held over the sweep,
 acts as a flush. One taken while the unit is stopped treats the issue queue by
 its d as below, so that queued delay slots are kept, and otherwise acts as a
-flush. Idle and stopped are judged at the start of the cycle, and a redirect in
+flush. Delay slots not yet aligned when the unit stopped are not delivered,
+because the error packet ahead of them is an exception for the core. Idle and stopped are judged at the start of the cycle, and a redirect in
 the cycle of an error packet clears the stop.
 
 The aligner's issue of cycle t happens first. Then, with N the id counter after
@@ -429,7 +432,8 @@ the update's clearing of the speculative count wins. The aligner reads the
 table as it was at the start of the cycle.
 
 Loop-table updates act at the end of the ``upd_valid`` cycle, and they train
-the table whether or not ``CTRL.loop_en`` is set. The aligner's prediction
+the table whether or not ``CTRL.loop_en`` is set. With ``CTRL.loop_en`` clear the table makes
+no prediction and its speculative counts stay. The aligner's prediction
 strobe marks every issued, non-error packet that hits the table with no target
 pending, the final iteration included. Updates are ignored while the unit is
 in reset or sweeping.
