@@ -1,0 +1,81 @@
+# RUNS
+BENCH_LIST     := tb/bench.json
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(BENCH_LIST)"))["top"])')
+BENCH_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_LIST)"))["files"]))')
+BENCH_RUNS     := $(shell python3 -c 'import json; print(" ".join(chr(34) + run + chr(34) for run in json.load(open("$(BENCH_LIST)"))["plusargs"]))')
+BENCH_PERIOD   := +period_ns=12.5
+RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+
+# BUILDS
+BENCH_BUILD    := build/tb
+BENCH_THREADS  := 4
+VERILATOR      ?= verilator
+POPPY          ?= poppy
+
+KIT_VERILOG    := $(PDK_ROOT)/sky130A/libs.ref
+CELL_MODELS    := $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/primitives.v \
+                  $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL     := $(BENCH_BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.v
+DESIGN_FILES   := $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES)
+
+VERILATOR_FLAGS := --binary --timing --no-sched-zero-delay -j $(BENCH_THREADS) -Wno-fatal -Wno-lint \
+                   -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --top-module $(BENCH_TOP)
+POPPY_FLAGS     := sim --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads $(BENCH_THREADS) \
+                   -DFUNCTIONAL -DUNIT_DELAY=
+
+# Runs every entry of BENCH_RUNS with $(1) and keeps the logs in $(2). The
+# verdict is the last BENCH line, since simulators may print after it.
+define bench_runs
+	@mkdir -p $(2)
+	@failed=0; index=0; \
+	for run in $(BENCH_RUNS); do \
+	  index=$$((index + 1)); \
+	  log=$(2)/run$$index.log; \
+	  $(1) $$run $(BENCH_PERIOD) > $$log 2>&1; \
+	  last=$$(grep '^BENCH ' $$log | tail -n 1); \
+	  echo "$$run: $${last:-no verdict}"; \
+	  grep '^FIGURE' $$log | grep -v ' cycles ' || true; \
+	  if [ "$$last" != "BENCH PASS" ]; then failed=1; fi; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: bench bench-depth7 bench-depth8 bench-model bench-poppy
+
+# The kit's SRAM model reports every access, so the bench uses a copy with
+# the reports turned off. The copy stays in the build folder.
+$(SRAM_MODEL): $(KIT_VERILOG)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+# RTL at the default depth, as the sign-off runs it
+$(BENCH_BUILD)/rtl/V$(BENCH_TOP): $(BENCH_FILES) $(DESIGN_FILES) $(BENCH_LIST)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(@D) $(DESIGN_FILES) $(BENCH_FILES)
+
+bench: $(BENCH_BUILD)/rtl/V$(BENCH_TOP)
+	$(call bench_runs,$<,$(BENCH_BUILD)/rtl/logs)
+
+# RTL and model at the other legal depths, for our own runs only
+define depth_build
+$(BENCH_BUILD)/rtl$(1)/V$(BENCH_TOP): $(BENCH_FILES) $(DESIGN_FILES)
+	$(VERILATOR) $(VERILATOR_FLAGS) -DIFU_TB_SET_DEPTH -GFETCH_BLOCKS=$(1) -Mdir $$(@D) \
+	  $(DESIGN_FILES) $(BENCH_FILES)
+
+bench-depth$(1): $(BENCH_BUILD)/rtl$(1)/V$(BENCH_TOP)
+	$$(call bench_runs,$$<,$(BENCH_BUILD)/rtl$(1)/logs)
+endef
+$(foreach depth,7 8,$(eval $(call depth_build,$(depth))))
+
+# the model in place of the design, at MODEL_DEPTH
+MODEL_DEPTH ?= 6
+
+$(BENCH_BUILD)/model$(MODEL_DEPTH)/V$(BENCH_TOP): $(BENCH_FILES)
+	$(VERILATOR) $(VERILATOR_FLAGS) -DIFU_TB_MODEL_AS_DUT -GFETCH_BLOCKS=$(MODEL_DEPTH) -Mdir $(@D) \
+	  $(BENCH_FILES)
+
+bench-model: $(BENCH_BUILD)/model$(MODEL_DEPTH)/V$(BENCH_TOP)
+	$(call bench_runs,$<,$(BENCH_BUILD)/model$(MODEL_DEPTH)/logs)
+
+# the same runs in the team simulator, four-state
+bench-poppy: $(SRAM_MODEL)
+	$(call bench_runs,$(POPPY) $(POPPY_FLAGS) $(DESIGN_FILES) $(BENCH_FILES),$(BENCH_BUILD)/poppy/logs)
