@@ -25,8 +25,9 @@ Conventions
   is one block. Set index ``[11:4]``, tag ``[23:12]``.
 * Memory is little-endian. Halfword k of a block is bits ``[16k+15:16k]`` of
   the 128-bit block, and word k is held by bank k.
-* ``B`` is ``FETCH_BLOCKS``, the fetch-buffer depth, 6 by default (6, 7 and 8
-  are legal and keep the stated rate).
+* ``B`` is ``FETCH_BLOCKS``, the fetch-buffer depth. It is 7 in this block,
+  the depth among 6, 7 and 8 (which keep the stated rate) whose placed cell
+  count lay nearest the planned 36,000.
 
 Instructions and packets
 ------------------------

@@ -1,6 +1,6 @@
 // Instruction fetch unit of one DSP core, with its cache, predictors and register port.
 module ifu #(
-  parameter int FETCH_BLOCKS = 6
+  parameter int FETCH_BLOCKS = 7
 ) (
   // CLOCKS AND RESETS
   input  logic          clk,
