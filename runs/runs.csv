@@ -8,6 +8,6 @@ RTL update,p05,place,-0.028,-0.117,0.417,0,n/a,408338
 south gap density,p06,place,-0.127,-4.441,0.368,0,n/a,409074
 die margin for outer halos,p07,place,-0.102,-12.823,0.339,0,n/a,410063
 loop table update,p08,place,-0.150,-26.706,0.303,0,n/a,407293
-depth 6 trial,d01-6,place,0.673,0.000,0.466,0,n/a,407473
-depth 7 trial,d01-7,place,0.268,0.000,0.510,0,n/a,417110
-depth 8 trial,d01-8,place,-1.215,-187.508,0.351,0.0995,n/a,425464
+depth 6 trial,d01-6,place,0.673,0.000,0.466,n/a,n/a,407473
+depth 7 trial,d01-7,place,0.268,0.000,0.510,n/a,n/a,417110
+depth 8 trial,d01-8,place,-1.215,-187.508,0.351,n/a,n/a,425464
