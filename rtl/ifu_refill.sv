@@ -75,19 +75,26 @@ module ifu_refill (
   logic          lookup_buffer;
   logic          lookup_prefetch;
   logic          lookup_demand;
-  logic          lookup_next_held;
+  logic [23:4]   lookup_next;
+  logic          lookup_next_read;        // next line already being read
   logic          lookup_new_demand;
   logic          case_buffer;
   logic          case_prefetch;
   logic          case_demand;
-  logic          case_next_held;
+  logic          case_next_read;
   logic          case_prefetch_en;
 
   assign lookup_buffer = (buffer_state == BUFFER_HELD) & (buffer_line == m_addr);
   assign lookup_prefetch = (buffer_state == BUFFER_BUSY) & (buffer_line == m_addr);
   assign lookup_demand = (demand_busy & (demand_line == m_addr))
                        | (demand_request & (demand_request_line == m_addr));
-  assign lookup_next_held = (buffer_state != BUFFER_EMPTY) & (buffer_line == m_addr + 20'd1);
+  assign lookup_next = m_addr + 20'd1;
+
+  // A demand read or pending request of the next line also stops its
+  // prefetch, because both beats would otherwise be installed, one in each way.
+  assign lookup_next_read = ((buffer_state != BUFFER_EMPTY) & (buffer_line == lookup_next))
+                          | (demand_busy & (demand_line == lookup_next))
+                          | (demand_request & (demand_request_line == lookup_next));
   assign lookup_new_demand = lookup_miss & ~lookup_buffer & ~lookup_prefetch & ~lookup_demand;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,13 +102,13 @@ module ifu_refill (
       case_buffer <= 1'b0;
       case_prefetch <= 1'b0;
       case_demand <= 1'b0;
-      case_next_held <= 1'b0;
+      case_next_read <= 1'b0;
       case_prefetch_en <= 1'b1;
     end else begin
       case_buffer <= lookup_buffer;
       case_prefetch <= lookup_prefetch;
       case_demand <= lookup_demand;
-      case_next_held <= lookup_next_held;
+      case_next_read <= lookup_next_read;
       case_prefetch_en <= prefetch_en;
     end
   end
@@ -115,7 +122,7 @@ module ifu_refill (
 
   assign new_demand = miss_valid & ~case_buffer & ~case_prefetch & ~case_demand;
   assign next_line = miss_addr + 20'd1;
-  assign new_prefetch = miss_valid & case_prefetch_en & ~case_next_held;
+  assign new_prefetch = miss_valid & case_prefetch_en & ~case_next_read;
 
   always_comb begin
     if (case_buffer) begin
