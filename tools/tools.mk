@@ -18,9 +18,18 @@ PNR_THREADS := 8
 #             loaded, and take the first; registers and constraints are the same at both
 #   DRT-9890  the technology LEF's current and metal density rules, which no routing step holds; current
 #             density is not among the block's limits and metal density is left to fill
-PNR_ALLOW := STA-9790,STA-1556,DRT-9890
+#   LPN-0006  the timing model leaves out the exceptions between clk and pclk, so the model is tighter
+#             than the block across the crossing
+PNR_ALLOW := STA-9790,STA-1556,DRT-9890,LPN-0006
+
+# The tree builder spends skew on timing unless a limit bounds it. The limit leaves the SRAM clock pins
+# and the fetch-buffer flops room within their 0.3 ns.
+export CTS_ARGS := -max_skew 0.15
+# Repair on routed wires, sourced by flow/route.tcl after the detailed route.
+export POST_DETAIL_ROUTE_TCL := tools/route_repair.tcl
 
 # $(call layout,script,log,checks) runs one layout stage. The checks are those of check_run by which the
 # stage passes (placement, power_grid, clocked, timed and so on), and none leaves the tool's own choice.
 layout = PNR_SCRIPT=$(1) PNR_CHECKS="$(3)" $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash --no-guess --allow $(PNR_ALLOW) \
   -exit tools/stage.tcl > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+include tools/sim.mk
