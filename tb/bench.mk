@@ -10,7 +10,6 @@ RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 BENCH_BUILD    := build/tb
 BENCH_THREADS  := 4
 VERILATOR      ?= verilator
-POPPY          ?= poppy
 
 KIT_VERILOG    := $(PDK_ROOT)/sky130A/libs.ref
 CELL_MODELS    := $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/primitives.v \
@@ -18,10 +17,10 @@ CELL_MODELS    := $(KIT_VERILOG)/sky130_fd_sc_hd/verilog/primitives.v \
 SRAM_MODEL     := $(BENCH_BUILD)/sky130_sram_1kbyte_1rw1r_32x256_8.v
 DESIGN_FILES   := $(CELL_MODELS) $(SRAM_MODEL) $(RTL_FILES)
 
+BENCH_DEFINES  := -DFUNCTIONAL -DUNIT_DELAY=
+
 VERILATOR_FLAGS := --binary --timing --no-sched-zero-delay -j $(BENCH_THREADS) -Wno-fatal -Wno-lint \
-                   -Wno-style -DFUNCTIONAL -DUNIT_DELAY= --top-module $(BENCH_TOP)
-POPPY_FLAGS     := sim --top $(BENCH_TOP) --seed 1 --threads 1 --build-threads $(BENCH_THREADS) \
-                   -DFUNCTIONAL -DUNIT_DELAY=
+                   -Wno-style $(BENCH_DEFINES) --top-module $(BENCH_TOP)
 
 # Runs every entry of BENCH_RUNS with $(1) and keeps the logs in $(2). The
 # verdict is the last BENCH line, since simulators may print after it.
@@ -40,7 +39,7 @@ define bench_runs
 	exit $$failed
 endef
 
-.PHONY: bench bench-depth7 bench-depth8 bench-model bench-poppy
+.PHONY: bench bench-depth6 bench-depth8 bench-model bench-four-state reset-xcheck reset-xcheck-selftest
 
 # The kit's SRAM model reports every access, so the bench uses a copy with
 # the reports turned off. The copy stays in the build folder.
@@ -64,10 +63,10 @@ $(BENCH_BUILD)/rtl$(1)/V$(BENCH_TOP): $(BENCH_FILES) $(DESIGN_FILES)
 bench-depth$(1): $(BENCH_BUILD)/rtl$(1)/V$(BENCH_TOP)
 	$$(call bench_runs,$$<,$(BENCH_BUILD)/rtl$(1)/logs)
 endef
-$(foreach depth,7 8,$(eval $(call depth_build,$(depth))))
+$(foreach depth,6 8,$(eval $(call depth_build,$(depth))))
 
 # the model in place of the design, at MODEL_DEPTH
-MODEL_DEPTH ?= 6
+MODEL_DEPTH ?= 7
 
 $(BENCH_BUILD)/model$(MODEL_DEPTH)/V$(BENCH_TOP): $(BENCH_FILES)
 	$(VERILATOR) $(VERILATOR_FLAGS) -DIFU_TB_MODEL_AS_DUT -GFETCH_BLOCKS=$(MODEL_DEPTH) -Mdir $(@D) \
@@ -76,6 +75,37 @@ $(BENCH_BUILD)/model$(MODEL_DEPTH)/V$(BENCH_TOP): $(BENCH_FILES)
 bench-model: $(BENCH_BUILD)/model$(MODEL_DEPTH)/V$(BENCH_TOP)
 	$(call bench_runs,$<,$(BENCH_BUILD)/model$(MODEL_DEPTH)/logs)
 
-# the same runs in the team simulator, four-state
-bench-poppy: $(SRAM_MODEL)
-	$(call bench_runs,$(POPPY) $(POPPY_FLAGS) $(DESIGN_FILES) $(BENCH_FILES),$(BENCH_BUILD)/poppy/logs)
+# the same runs in four states
+bench-four-state: $(SRAM_MODEL)
+	$(call bench_runs,$(call four_state_sim,$(BENCH_TOP),$(BENCH_DEFINES) $(DESIGN_FILES) $(BENCH_FILES)),$(BENCH_BUILD)/four_state/logs)
+
+# RESETS FROM AN UNKNOWN STATE
+# Both resets at minimum length in four orders, with every register unknown at the start. The self test
+# ties one reset port high in a copy of the RTL, for the refill unit and for the pclk side of the register
+# port, and expects the output behind it to be reported unknown.
+RESET_XCHECK_DIR   := $(BENCH_BUILD)/reset_xcheck
+RESET_XCHECK_FAULT := $(BENCH_BUILD)/reset_fault
+RESET_FAULTS       := u_refill:rst_n:axi_arvalid u_apb:rst_pclk_n:apb_pready
+reset_xcheck_sim = $(call four_state_sim,reset_xcheck_tb,$(BENCH_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) $(1) \
+  tb/reset_xcheck_tb.sv)
+
+reset-xcheck: $(SRAM_MODEL)
+	RESET_SIM="$(call reset_xcheck_sim,$(RTL_FILES))" tb/reset_xcheck.sh $(RESET_XCHECK_DIR)/logs
+
+reset-xcheck-selftest: $(SRAM_MODEL)
+	@passed=0; failed=0; \
+	for fault in $(RESET_FAULTS); do \
+	  IFS=: read -r instance port output <<< "$$fault"; \
+	  folder=$(RESET_XCHECK_FAULT)/$$instance; \
+	  tests/cases/drop_reset.sh rtl $$folder/rtl $$instance $$port || exit 1; \
+	  if RESET_SIM="$(call reset_xcheck_sim,$(patsubst rtl/%,$$folder/rtl/%,$(RTL_FILES)))" RESET_ORDERS=together \
+	      tb/reset_xcheck.sh $$folder/logs > $$folder/result.txt; then \
+	    echo "reset xcheck selftest: $$instance.$$port tied high passed the check"; failed=$$((failed + 1)); \
+	  elif grep -q "^XCHECK $$output unknown" $$folder/logs/together.log; then \
+	    echo "reset xcheck selftest: $$instance.$$port tied high, $$output reported unknown"; passed=$$((passed + 1)); \
+	  else \
+	    echo "reset xcheck selftest: $$instance.$$port tied high failed without naming $$output"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "reset xcheck selftest: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

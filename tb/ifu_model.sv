@@ -104,6 +104,7 @@ module ifu_model #(
   // RESET SYNCHRONIZERS
   bit clk_sync_first, clk_sync_second;
   bit pclk_sync_first, pclk_sync_second;
+  logic axi_rready_q;
 
   // CACHE, TARGET BUFFER AND LOOP TABLE
   logic [31:0]  tag_word [256];
@@ -229,6 +230,7 @@ module ifu_model #(
   bit           probe_waiting;                  // stage A held by a waiting block
   bit           probe_miss;
   bit           probe_credit_stall;
+  int           probe_switch_steals = 0;        // steals for a partial redirect in the switch cycle
   longint       issue_fetch_cycle [32];
 
   // WORK OF ONE CYCLE
@@ -790,6 +792,7 @@ module ifu_model #(
     current_blocks = (switched && redirect_acted) ? current_count : current_count_at_start;
     if (available <= 0) begin
       if (!use_target || current_blocks <= 3) return;
+      if (switched && redirect_acted) probe_switch_steals++;
 
       // The youngest block of C goes to T and is fetched again if the delay
       // slots need it. After the switch it is already released with C.
@@ -920,15 +923,19 @@ module ifu_model #(
   task automatic refill_requests();
     bit accepted;
     bit demand_outstanding_at_start, demand_request_at_start, prefetch_free;
-    logic [19:0] next_line, line_at_start;
-    bit buffer_has_line;
+    logic [19:0] next_line, line_at_start, demand_line_at_start, demand_request_line_at_start;
+    bit buffer_has_line, demand_has_next;
 
     demand_outstanding_at_start = demand_outstanding;
     demand_request_at_start = demand_request;
+    demand_line_at_start = demand_line;
+    demand_request_line_at_start = demand_request_line;
     prefetch_free = buffer_state != BUFFER_OUTSTANDING;
     buffer_has_line = buffer_state != BUFFER_EMPTY;
     line_at_start = buffer_line;
     next_line = miss_line + 20'd1;
+    demand_has_next = (demand_outstanding_at_start && demand_line_at_start == next_line) ||
+                      (demand_request_at_start && demand_request_line_at_start == next_line);
 
     // buffer after this cycle's return or hit
     if (buffer_state == BUFFER_ARRIVED) buffer_state = prefetch_waited ? BUFFER_EMPTY : BUFFER_HELD;
@@ -1002,7 +1009,7 @@ module ifu_model #(
         demand_request = 1;
         demand_request_line = miss_line;
       end
-      if (ctrl_at_start[0] && !(buffer_has_line && line_at_start == next_line)) begin
+      if (ctrl_at_start[0] && !(buffer_has_line && line_at_start == next_line) && !demand_has_next) begin
         prefetch_request = 1;
         prefetch_request_line = next_line;
       end
@@ -1163,8 +1170,10 @@ module ifu_model #(
   // OUTPUT REGISTERS
   task automatic drive_outputs();
     packet_t head;
+    bit active;
+    active = rst_n && (clk_sync_second || scan_mode);
     head = (queue_count > 0) ? queue[0] : '0;
-    dsp_valid <= clk_sync_second && queue_count > 0 && credit_count != 0;
+    dsp_valid <= active && queue_count > 0 && credit_count != 0;
     dsp_slot_valid <= head.slot_valid;
     dsp_slot_insn <= head.slot_insn;
     dsp_pc <= head.pc;
@@ -1174,11 +1183,15 @@ module ifu_model #(
     dsp_pred_target <= head.pred_target;
     dsp_loop_end <= head.loop_end;
     dsp_error <= head.error;
-    axi_arvalid <= clk_sync_second && ar_valid;
+    axi_arvalid <= active && ar_valid;
     axi_araddr <= {ar_line, 4'b0};
     axi_arid <= ar_id;
-    axi_rready <= clk_sync_second;
+    axi_rready_q <= active;
   endtask
+
+  // In scan mode the reset pins act on the domains directly, so rready
+  // follows rst_n between edges.
+  assign axi_rready = axi_rready_q | (scan_mode & rst_n);
 
   // CLK DOMAIN
   initial cycle_count = 0;
@@ -1190,12 +1203,11 @@ module ifu_model #(
       clk_sync_first = 0;
       clk_sync_second = 0;
       reset_clk_domain();
-    end else if (!clk_sync_second) begin
+    end else begin
+      if (clk_sync_second || scan_mode) run_cycle();
+      else reset_clk_domain();
       clk_sync_second = clk_sync_first;
       clk_sync_first = 1;
-      reset_clk_domain();
-    end else begin
-      run_cycle();
     end
     drive_outputs();
   end
@@ -1213,10 +1225,12 @@ module ifu_model #(
       apb_pready <= 0;
       apb_pslverr <= 0;
       apb_prdata <= '0;
-    end else if (!pclk_sync_second) begin
+    end else if (!pclk_sync_second && !scan_mode) begin
       pclk_sync_second = pclk_sync_first;
       pclk_sync_first = 1;
     end else begin
+      pclk_sync_second = pclk_sync_first;
+      pclk_sync_first = 1;
       apb_pready <= 0;
       apb_pslverr <= 0;
       if (!apb_request_q) begin

@@ -2,7 +2,7 @@ module ifu_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  parameter int FETCH_BLOCKS = 6;
+  parameter int FETCH_BLOCKS = 7;
 
   // CONSTANTS
   localparam int KIND_PLAIN = 0;
@@ -186,6 +186,7 @@ module ifu_tb;
   int     exokay_percent = 10;
   int     apb_percent = 5;
   int     apb_write_percent = 0;
+  int     apb_unstable_percent = 0;
   bit     apb_ctrl_writes = 0;
   int     duplicate_slot_percent = 0;
   int     loop_change_percent = 10;
@@ -505,6 +506,51 @@ module ifu_tb;
     end
   endfunction
 
+  // Cold lines of two four-halfword packets each, closed by a jump to the
+  // parking loop
+  int     refill_entry [3];
+  localparam int LRU_LINES = 238;
+  int     lru_entry [3];
+  int     long_loop_entry;
+
+  function automatic int build_lines(input int base, input int lines);
+    int entry, pc;
+    cursor = base;
+    entry = cursor;
+    for (int index = 0; index < 2 * lines; index++) pc = emit_packet(4, 0);
+    pc = branch(park_entry, 100);
+    return entry;
+  endfunction
+
+  // Packet X and the four after it hold 16 halfwords each. The target buffer
+  // is trained to predict X, and the core takes B, the third after X, as a
+  // branch. Big packets keep the aligner behind stage A, and the last starts
+  // on the last halfword of a block, so that it waits for two more blocks.
+  int     switch_entry, switch_predicted, switch_branch, switch_last;
+  int     switch_join, switch_target, switch_far;
+
+  function automatic void build_switch(input int base);
+    int pc;
+    cursor = base;
+    switch_entry = cursor;
+    straight(3);
+    pc = emit_packet((cursor % 8 == 7) ? 8 : 7 - cursor % 8, 0);
+    for (int index = 0; index < 5; index++) begin
+      pc = emit_packet(16, 0);
+      if (index == 0) switch_predicted = pc;
+      if (index == 3) switch_branch = pc;
+      if (index == 4) switch_last = pc;
+    end
+    switch_join = cursor;
+    straight(8);
+    cursor = base + 32'h200;
+    switch_target = cursor;
+    straight(8);
+    cursor = base + 32'h400;
+    switch_far = cursor;
+    straight(8);
+  endfunction
+
   // Branch packets whose delay slots, and an error packet after them, are left
   // waiting in the queue. The first case stops on the packet after the fourth
   // delay slot, the second on the third delay slot.
@@ -625,7 +671,8 @@ module ifu_tb;
 
   // START-UP REDIRECTS
   // Each is {cycle offset from S0, target, flush}; offsets below zero fall
-  // before the unit leaves reset and are ignored by it.
+  // before the unit leaves reset and are ignored by it. Policy 5 leaves the
+  // unit idle.
   int     startup_policy = 0;
   int     startup_target = 0;
   int     startup_decoy = 0;
@@ -668,6 +715,7 @@ module ifu_tb;
         startup_address.push_back(startup_target);
         startup_flush.push_back(0);
       end
+      5: ;
       default: begin
         startup_offset.push_back(0);
         startup_address.push_back(startup_target);
@@ -1014,6 +1062,8 @@ module ifu_tb;
   longint axi_prefetches = 0;
   longint axi_error_beats = 0;
   bit     ar_held = 0;
+  int     axi_line_latency [int];       // latency of a line's reads, for directed cases
+  int     axi_reads [int];              // accepted reads, keyed by line * 2 + ID
 
   function automatic bit axi_idle();
     return !axi_busy[0] && !axi_busy[1] && !model_axi_arvalid && !axi_rvalid;
@@ -1046,6 +1096,8 @@ module ifu_tb;
       axi_busy[id] = 1;
       axi_line[id] = line;
       axi_due[id] = cycle + random_range(STREAM_AXI, axi_latency_min, axi_latency_max);
+      if (axi_line_latency.exists(line)) axi_due[id] = cycle + axi_line_latency[line];
+      axi_reads[2 * line + id] = axi_reads.exists(2 * line + id) ? axi_reads[2 * line + id] + 1 : 1;
       axi_requests++;
       if (id == 1) axi_prefetches++;
     end
@@ -1239,6 +1291,7 @@ module ifu_tb;
   longint apb_accesses = 0;
   longint apb_errors = 0;
   longint apb_wait = 0;
+  bit     apb_unstable = 0;
 
   task automatic apb_choose();
     int draw;
@@ -1286,8 +1339,13 @@ module ifu_tb;
         APB_SETUP: begin
           apb_penable <= 1;
           apb_state <= APB_ACCESS;
+          apb_unstable = 0;
+          if (apb_unstable_percent > 0) apb_unstable = chance(STREAM_APB, apb_unstable_percent);
         end
         default: begin
+          // Such a master breaks APB by changing pwdata in the wait states.
+          // The holding register must keep the value of the access phase.
+          if (apb_unstable && apb_pwrite && !model_apb_pready) apb_pwdata <= random32(STREAM_APB);
           apb_wait++;
           if (apb_wait > 2000) finish_fail("register access never ended");
           if (model_apb_pready) begin
@@ -1473,6 +1531,227 @@ module ifu_tb;
     $display("DIRECTED credit spent in the next cycle: %0d checks", credit_probe_checked);
   endtask
 
+  // REFILL CASES
+  // Line L misses while the demand ID reads L+1 (case 0) or still holds a
+  // request for it (case 1), so no prefetch of L+1 may be made. In case 2 a
+  // prefetch of line Q waits behind a slow prefetch, and a miss on Q with
+  // prefetch_en clear requests Q on the demand ID, which must drop the waiting
+  // prefetch. Each line of interest must be read once, on the named ID.
+  task automatic flush_now(input int target);
+    while (redirect_pending) @(negedge clk);
+    schedule_redirect(1, target, '0, 1);
+  endtask
+
+  task automatic wait_read(input int id, input int line);
+    int count;
+    count = 0;
+    while (!(axi_busy[id] && axi_line[id] == line) && count < 500) begin
+      @(negedge clk);
+      count++;
+    end
+    if (count >= 500) report_error($sformatf("refill case: no read of line %h on ID %0d", line, id));
+  endtask
+
+  function automatic int reads_of(input int line, input int id);
+    return axi_reads.exists(2 * line + id) ? axi_reads[2 * line + id] : 0;
+  endfunction
+
+  task automatic check_reads(input int index, input string what, input int line, input int id);
+    int own, other;
+    own = reads_of(line, id);
+    other = reads_of(line, 1 - id);
+    $display("DIRECTED refill case %0d, %s: line %h read %0d times on ID %0d and %0d times on ID %0d",
+             index, what, line, own, id, other, 1 - id);
+    if (own != 1 || other != 0)
+      report_error($sformatf("directed: refill case %0d reads line %h on ID %0d %0d times and on ID %0d %0d times",
+                             index, line, id, own, 1 - id, other));
+  endtask
+
+  task automatic refill_cases();
+    int line;
+
+    // case 0: demand read of L+1 outstanding
+    line = refill_entry[0] >> 3;
+    axi_line_latency[line] = 8;
+    axi_line_latency[line + 1] = 30;
+    axi_line_latency[line + 2] = 60;
+    wait_axi_idle();
+    order_target = refill_entry[0];
+    order_done = 0;
+    order_valid = 1;
+    while (order_valid) @(negedge clk);
+    wait_read(0, line);
+    flush_now((line + 2) << 3);
+    wait_read(0, line + 2);
+    flush_now((line + 1) << 3);
+    wait_packets(30);
+    check_reads(0, "miss beside a demand read of the next line", line + 2, 0);
+
+    // case 1: demand request for L+1 still pending
+    line = refill_entry[1] >> 3;
+    axi_line_latency[line] = 20;
+    axi_line_latency[line + 1] = 40;
+    axi_line_latency[line + 2] = 60;
+    wait_axi_idle();
+    order_target = refill_entry[1];
+    order_done = 0;
+    order_valid = 1;
+    while (order_valid) @(negedge clk);
+    wait_read(1, line + 1);
+    flush_now((line + 2) << 3);
+    wait_cycles(4);
+    flush_now((line + 1) << 3);
+    wait_packets(30);
+    check_reads(1, "miss beside a pending demand request for the next line", line + 2, 0);
+
+    // case 2: waiting prefetch dropped by a demand request for its line
+    line = refill_entry[2] >> 3;
+    axi_line_latency[line + 1] = 150;
+    axi_line_latency[line + 4] = 80;
+    axi_line_latency[line + 5] = 100;
+    wait_axi_idle();
+    order_target = refill_entry[2];
+    order_done = 0;
+    order_valid = 1;
+    while (order_valid) @(negedge clk);
+    wait_read(1, line + 1);
+    flush_now((line + 4) << 3);
+    wait_read(0, line + 4);
+    apb_access(8'h00, 1, 32'h6);
+    flush_now((line + 5) << 3);
+    wait_packets(30);
+    apb_access(8'h00, 1, 32'h7);
+    check_reads(2, "waiting prefetch of a line then read on the demand ID", line + 5, 0);
+  endtask
+
+  // LOOP TABLE AND LRU CASES
+  // The parking loop runs past 1023 iterations, so that its resolved and
+  // speculative counts saturate. Then a burst of loop-end updates alternates
+  // its loop start, so that most predictions in the burst read a start
+  // written by the update of the cycle before. The loop of 300 iterations
+  // runs twice, the second time with a known trip count above 255.
+  task automatic loop_cases();
+    longint first_predictions;
+    order_flush(park_entry);
+    wait_packets(5200);
+    for (int index = 0; index < 40; index++) begin
+      update_pc.push_back(park_entry);
+      update_target.push_back(index % 2 == 0 ? bound_target[0] : park_entry);
+      update_taken.push_back(1);
+      update_loop.push_back(1);
+      update_ready.push_back(cycle);
+    end
+    wait_packets(200);
+    first_predictions = predictions_right + predictions_wrong;
+    order_flush(long_loop_entry);
+    wait_packets(3100);
+    $display("DIRECTED loops: the parking loop and a loop of 300 iterations, %0d predictions checked",
+             predictions_right + predictions_wrong - first_predictions);
+  endtask
+
+  // Regions A, B and C each hold a line of every set but those of the
+  // parking loop and of their own closing branches. They run as A, B, A, C
+  // and A. The hits of the second pass of A make B the way to replace, so the
+  // last pass must hit throughout.
+  function automatic int region_reads(input int entry);
+    int total;
+    total = 0;
+    for (int line = entry >> 3; line < (entry >> 3) + LRU_LINES; line++)
+      total += reads_of(line, 0) + reads_of(line, 1);
+    return total;
+  endfunction
+
+  task automatic lru_case();
+    int order [5] = '{0, 1, 0, 2, 0};
+    int earlier;
+    foreach (order[index]) begin
+      earlier = region_reads(lru_entry[0]);
+      order_flush(lru_entry[order[index]]);
+      wait_packets(2 * LRU_LINES + 20);
+    end
+    earlier = region_reads(lru_entry[0]) - earlier;
+    $display("DIRECTED LRU: %0d lines of region A read in its last pass", earlier);
+    if (earlier != 0) report_error($sformatf("directed: %0d lines of region A missed in its last pass", earlier));
+  endtask
+
+  // PARTIAL REDIRECT IN THE CYCLE OF THE SWITCH
+  // X is predicted taken but holds no branch, so B may lie in its delay
+  // slots. The core redirects X to its fall-through as soon as it has X, and
+  // B in the cycle in which the fourth packet after X is aligned, with no
+  // block free. The core is scripted, and the model counts the steals.
+  int     switch_steals = 0;
+
+  function automatic int received_id(input int pc);
+    foreach (script_pc[index])
+      if (script_pc[index] == pc) return int'(script_id[index]);
+    return -1;
+  endfunction
+
+  // The last packet lies in the first three blocks of C.
+  function automatic bit last_ready();
+    if (model.current_count < 3 || model.queue_count >= 6) return 0;
+    for (int index = 0; index < 3; index++)
+      if (model.block_state[model.current_list[index]] != 2'd3) return 0;
+    return 1;
+  endfunction
+
+  // The sequence drives the redirect pins itself, so that two redirects can
+  // follow closely. The core agent lowers rdr_valid at the next edge.
+  task automatic redirect_now(input bit flush, input int target, input int packet);
+    rdr_valid = 1;
+    rdr_flush = flush;
+    rdr_target = 23'(target);
+    rdr_packet_id = 5'(packet);
+  endtask
+
+  task automatic switch_case();
+    int first_steals, count;
+    bit predicted_sent, branch_sent;
+    core_scripted = 1;
+    first_steals = model.probe_switch_steals;
+
+    // warm lines, then the target-buffer entry of X
+    while (redirect_pending) @(negedge clk);
+    redirect_now(1, switch_entry, 0);
+    wait_cycles(120);
+    update_pc.push_back(switch_predicted);
+    update_target.push_back(switch_target);
+    update_taken.push_back(1);
+    update_loop.push_back(0);
+    update_ready.push_back(cycle);
+    wait_cycles(20);
+
+    for (int pass = 0; pass < 3; pass++) begin
+      script_pc.delete();
+      script_id.delete();
+      script_error.delete();
+      redirect_now(1, switch_entry, 0);
+      predicted_sent = 0;
+      branch_sent = 0;
+      count = 0;
+      while (!branch_sent && count < 200) begin
+        @(negedge clk);
+        count++;
+        if (!predicted_sent && received_id(switch_predicted) >= 0) begin
+          redirect_now(0, switch_join, received_id(switch_predicted));
+          predicted_sent = 1;
+        end else if (predicted_sent && received_id(switch_branch) >= 0 && model.delay_count == 1 &&
+                     model.position == 23'(switch_last) && last_ready()) begin
+          redirect_now(0, switch_far, received_id(switch_branch));
+          branch_sent = 1;
+        end
+      end
+      wait_cycles(60);
+    end
+    switch_steals = model.probe_switch_steals - first_steals;
+    $display("DIRECTED partial redirect in the cycle of the switch with no block free: %0d of 3 passes",
+             switch_steals);
+    // At depth 6 T holds three blocks at most, so after the switch C has none
+    // to spare and the case cannot arise.
+    if (switch_steals == 0 && FETCH_BLOCKS > 6)
+      report_error("directed: no partial redirect met the switch with no block free");
+  endtask
+
   // Flushes to parked code with credits held, until the queue is full and no
   // credit is left, then flushes to the branch with one credit returned. The
   // branch's redirect comes once the unit has stopped on the error packet.
@@ -1585,6 +1864,7 @@ module ifu_tb;
         max_cycles = 120000;
         apb_percent = 40;
         apb_write_percent = 30;
+        apb_unstable_percent = 30;
         apb_ctrl_writes = 1;
         error_percent = 2;
         axi_latency_max = 20;
@@ -1622,6 +1902,22 @@ module ifu_tb;
     build_directed(32'h0006_0000);
     build_stops(32'h0005_0000);
     entry_extra = build_loops(32'h0007_0000, 6, 1, 40, 1);
+
+    // The other runs keep their programs and random draws as they were.
+    if (test_name == "directed") begin
+      refill_entry[0] = build_lines(32'h0006_4600, 4);
+      refill_entry[1] = build_lines(32'h0006_8640, 4);
+      refill_entry[2] = build_lines(32'h0006_c680, 8);
+
+      // three regions over the sets, and a loop of 300 iterations
+      for (int index = 0; index < 3; index++)
+        lru_entry[index] = build_lines(32'h0008_0040 + 32'h1000 * index, LRU_LINES);
+      cursor = 32'h0007_c000;
+      long_loop_entry = loop_block(1, 300, 300);
+      straight(2);
+      void'(branch(long_loop_entry, 100));
+      build_switch(32'h0009_0000);
+    end
     startup_decoy = entry_small;
   endtask
 
@@ -1657,6 +1953,32 @@ module ifu_tb;
       if (kind != 1) wait_packets(random_range(STREAM_RESET, 100, 400));
       else wait_packets(random_range(STREAM_RESET, 50, 150));
     end
+    run_scan_mode_resets();
+  endtask
+
+  // Scan mode takes the reset pins straight to both domains. It is held over
+  // a preset_n pulse with an access at once after it, on an idle unit whose
+  // clk side is ready, and over an rst_n pulse, for as long as the
+  // synchronizers need to fill, because dropping it earlier would reset the
+  // domain again. The clock gates stand open meanwhile, so the unit is kept
+  // idle and traffic resumes after a reset in functional mode.
+  task automatic run_scan_mode_resets();
+    startup_policy = 5;
+    wait_cycles(20);
+    pulse_reset(1, 0);
+    wait_cycles(300);
+    scan_mode = 1;
+    wait_cycles(2);
+    pulse_reset(0, 1);
+    repeat (12) @(negedge pclk);
+    pulse_reset(1, 0);
+    repeat (4) @(negedge pclk);
+    scan_mode = 0;
+    wait_cycles(300);
+    startup_policy = 0;
+    startup_target = entry_loops;
+    pulse_reset(1, 0);
+    wait_packets(200);
   endtask
 
   // Each reset alone and both together, asserted in each cycle of a register
@@ -1736,8 +2058,12 @@ module ifu_tb;
         apb_access(8'h20, 0, '0);
         if (apb_result != ID_VALUE) report_error("directed: ID register");
         directed_checks();
+        refill_cases();
+        loop_cases();
+        lru_case();
         stopped_redirect(0);
         stopped_redirect(1);
+        switch_case();
       end
       "workload": begin
         startup_target = entry_rate;
