@@ -1,9 +1,9 @@
 # CONTINUOUS INTEGRATION
 CI_DIR := build/ci
 CI_CONFIG := signoff/ifu.toml
-# Mutants join the checks once every bench run passes (CI_CHECKS=lock,design,bench,mutants).
-CI_CHECKS ?= lock,design,bench
-CI_STEPS := ci-signoff place check-floorplan check-floorplan-selftest equiv ci-early
+# Coverage and mutants run on every landing since the bench passes.
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_STEPS := ci-signoff reset-xcheck place check-floorplan check-floorplan-selftest equiv ci-early
 
 .PHONY: ci ci-signoff ci-early
 
