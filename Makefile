@@ -8,6 +8,7 @@ include tools/equiv.mk
 -include tb/bench.mk
 -include models/model.mk
 include ci.mk
+include signoff.mk
 
 .PHONY: help
 

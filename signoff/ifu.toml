@@ -2,10 +2,14 @@ include = "signoff/ifu.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout folder can be pointed at a copy (-D layout=...), so that a run reads one fixed database.
+[vars]
+layout = "build/ifu"
+
 [files]
-synth = "build/ifu/1_synth.v"
-def = "build/ifu/6_final.def"
-gds = "build/ifu/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]
@@ -20,7 +24,7 @@ sdc = ["constraints/ifu_shift.sdc"]
 # The run-time copy of the SRAM abstract carries antenna gate areas on its inputs.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/ifu/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/wmask0*"]
