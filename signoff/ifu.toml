@@ -27,8 +27,8 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
-name = ["*/addr0*", "*/wmask0*"]
-reason = "the SRAM view sets a 0.04 ns transition limit on its address and mask pins that no cell of the kit can drive; they are held to the SDC's 0.75 ns"
+name = ["*/addr0*", "*/wmask0*", "*/addr1*"]
+reason = "the SRAM view sets a 0.04 ns transition limit on its address and mask pins that no cell of the kit can drive; they are held to the SDC's 0.75 ns (port 1's address is tied off)"
 
 # TEST PORTS
 [[timing.port]]
@@ -78,3 +78,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floor plan and the chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]"]
+reason = "every read is one aligned 16-byte line, so the low four address bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "every read is a single beat, so RLAST carries nothing; RRESP[1] alone tells OKAY and EXOKAY from SLVERR and DECERR"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack", "u_apb.ready", "u_apb.request"]
+reason = "request, acknowledge and the clk-side ready flag of the register-port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_rst_sync_clk.stage1", "u_rst_sync_clk.stage2"]
+reason = "asserted asynchronously and released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["preset_n"]
+to = ["u_rst_sync_pclk.stage1", "u_rst_sync_pclk.stage2"]
+reason = "asserted asynchronously and released through the pclk reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
+reason = "held stable while the request is high; the clk side reads them only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_rdata", "u_apb.hold_error"]
+reason = "captured when the access is made and held while the acknowledge is high; the pclk side takes them only when the synchronized acknowledge is seen"
