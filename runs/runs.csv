@@ -11,3 +11,4 @@ loop table update,p08,place,-0.150,-26.706,0.303,0,n/a,407293
 depth 6 trial,d01-6,place,0.673,0.000,0.466,n/a,n/a,407473
 depth 7 trial,d01-7,place,0.268,0.000,0.510,n/a,n/a,417110
 depth 8 trial,d01-8,place,-1.215,-187.508,0.351,n/a,n/a,425464
+first whole sign-off,w01,signoff,-0.778,-125.2,0.010,0,0,431679

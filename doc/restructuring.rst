@@ -1,0 +1,69 @@
+Restructuring record
+====================
+
+The aligner's loop (registered position, packet end among the window's
+halfwords, fill and credit checks, next position and the fourth-delay-slot
+switch) must close in one cycle, because a bubble there loses a packet. Where
+a path missed, the RTL was restructured without changing a cycle at any port,
+and the testbench compared every port with the reference model on every cycle
+after each round. This record keeps each round with the slack before and
+after. The loop slack is measured by ``scripts/loop_slack.tcl`` from the
+aligner's position registers back to themselves, at ss 1.60 V 100 C with 5%
+OCV and 375 ps uncertainty.
+
+The aligner loop
+----------------
+
+The loop met from its first netlist, so no round was needed on it. The
+window is rotated from the registered one-hot offset, instruction starts are
+found on the 16-halfword window by a prefix scheme on the predecode wires,
+and the extraction and lane steering hang off the registered position and the
+start flags, outside the loop.
+
+=============================================== ===============
+run                                             loop slack
+=============================================== ===============
+d01-7, placed, estimated wires, ideal clocks    +1.513 ns
+w01, routed, extracted at ss, built clock tree  +0.690 ns
+=============================================== ===============
+
+The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
+select, the instruction walk and the issue decision into ``u_aligner.block_q``
+(38 cells, 9.91 ns arrival against 11.42 ns required).
+
+Other rounds
+------------
+
+================================= ======================================== =========== ===========
+path                              change                                   before      after
+================================= ======================================== =========== ===========
+``upd_pc`` to the loop-exit       the update finds its entry in its own    -0.102 ns   +0.20 ns
+table                             cycle and writes it in the next, with a  (p07)       (placed)
+                                  bypass for lookups in between; the trip
+                                  count is stored as its complement less
+                                  one, so the final-iteration test needs
+                                  no adder
+``rdr_target`` to the SRAM        the redirect target reaches the address  +1.35 ns    +1.25 ns
+address                           through one final mux selected by        (synthesis) (synthesis)
+                                  ``rdr_valid``; the block-steal decision
+                                  feeds only registers
+``rdr_packet_id`` to the redirect every redirect decision built twice,     -0.462 ns   -0.370 ns
+decisions                         once for each value of the aligner's     (synthesis) (synthesis)
+                                  issue, selected by the late issue at
+                                  the end; not adopted
+================================= ======================================== =========== ===========
+
+The second row records the cost of adding the target stream's block steal to
+stage A while keeping the redirect's address path to three gate levels.
+
+The third round answers run w01, which misses setup by up to 0.778 ns on
+paths from ``rdr_packet_id``. It passed every testbench run at depths 6, 7
+and 8 and shortened most of those paths in the synthesis estimate (to the
+target stream +0.229 ns from -0.315 ns, to the aligner's block +0.347 ns from
+-0.108 ns), but the issue queue's discard compare got worse (-0.370 ns from
+-0.051 ns). A layout run made while it was being written, with flow changes
+of its own, closed at -1.43 ns and says little. The estimate moves by up to 0.5 ns on unrelated edits, so the round
+was set aside until it can be judged on a routed layout. The next attempt
+keeps the two copies for the stream and fetch decisions and stores each queue
+entry's neighbour ids, so that the discard compare needs no arithmetic on
+``rdr_packet_id``.
