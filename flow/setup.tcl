@@ -63,3 +63,8 @@ foreach line [split [read $in] \n] {
 }
 close $in
 write_if_changed $sram_lib [string range $text 0 end-1]
+
+# The timer takes a library into one corner only, so the fast corner reads the same view under its own name.
+set sram_fast_lib $view_dir/${sram_master}_TT_1p8V_25C_fast.lib
+regsub {library \((\w+)_lib\)} $text {library (\1_fast_lib)} text
+write_if_changed $sram_fast_lib [string range $text 0 end-1]

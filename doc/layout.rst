@@ -1,0 +1,133 @@
+Aldeburgh-IFU clock tree and routing notes
+==========================================
+
+The placed block (``4_place.odb``) is taken through the clock trees, the
+route and the final stage to a GDS and the hand-off views. The scripts are
+``flow/corners.tcl``, ``flow/cts.tcl``, ``flow/route.tcl``,
+``flow/finish.tcl``, ``flow/stream_gds.py`` and ``flow/views.tcl``, and the
+make targets are ``cts``, ``route``, ``final``, ``gds``, ``views`` and
+``picture``. The figures are from run r05 in ``runs/``.
+
+Corners
+-------
+
+Every stage from the clock tree on times two corners at once and repairs at
+both.
+
+============== ================================ ========================
+corner         cell library                     extraction rules
+============== ================================ ========================
+ss_100C_1v60   ``sky130_fd_sc_hd__ss_100C_1v60`` ``*.max.calibre``
+ff_n40C_1v95   ``sky130_fd_sc_hd__ff_n40C_1v95`` ``*.min.calibre``
+tt_025C_1v80   ``sky130_fd_sc_hd__tt_025C_1v80`` ``*.nom.calibre``
+============== ================================ ========================
+
+The typical corner is extracted for the hand-off views and the clock report
+only. The SRAM has a typical view alone, so both timing corners read it, and
+the SDC derates its cells by 10%. Every SRAM figure below is therefore an
+estimate. The timer takes a library into one corner only, so
+``flow/setup.tcl`` writes a second run-time copy of the SRAM view under
+another library name for the fast corner.
+
+Clock trees
+-----------
+
+``clk`` reaches 6,858 sinks, 16 of them clock gates, and ``pclk`` reaches 82
+flops. Both trees are built of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``
+with a ``clkbuf_16`` at the root, and the tree builder's skew is bounded at
+0.15 ns, or it spends skew on timing.
+
+The SRAMs give their read data after the falling edge of ``clk``, and the
+fetch-buffer flops take them at the next rising edge, half a cycle later.
+The ``clk0`` pins of the ten SRAMs and the fetch-buffer flops (every instance
+under ``u_fetch_buffer``, most of them behind the block clock gates) must
+therefore see ``clk`` within 0.3 ns of each other at every corner.
+``make clock-report`` measures it on the final DEF and SPEF.
+
+Once the tree stands, the functional SDC is read again with
+``::clock_tree_built`` set, so that the port delays move from the clock
+source to the mean arrival at the registers. The SDC adds the test enable's
+delays with ``-add_delay``, so the stage takes off those of the first
+reading before it reads the file again. Left in place, they stayed on the
+clock source and made every scan-enable path miss hold by 2.4 ns. Setup is
+then repaired at both corners without pin swaps, hold with a margin of
+0.05 ns on top of the SDC's 0.05 ns uncertainty, and the cells are legalized.
+
+Routing
+-------
+
+Signals are routed on met1 to met4 and clocks on met3 and met4, because met5
+carries the chip's supply. The global router's capacity is cut by 45% on
+met1, 35% on met2 and 10% on met3 and met4, which keeps room for pin access
+in the rows and at the SRAM pins.
+
+* Antennas are repaired on the global routes with a margin of 90%. The
+  router's own check reads a net with a diode as far safer than the
+  sign-off check does (a met4 ratio of 192 against 717 on one input net),
+  and with the usual margin of 30% sign-off still found 78 nets over the
+  limit, most of them into SRAM pins, whose run-time LEF gives 0.06 um2 of
+  gate. At 90% the repair adds load gates where diodes would not do.
+* The detailed route runs to zero violations.
+* Repair then works on the extracted wires (``tools/route_repair.tcl``),
+  because the global routes take some nets the long way round the crowded
+  channel, and only the routed wires price that. Each round of sizing and
+  buffering is routed again and taken back if it loses slack or adds
+  violations.
+
+The channel between the macro rows carries only met1 and met3 along it, about
+1,000 free tracks over its 274 um once the met1 rails are taken off. The
+netlist of r05 needs 966 nets across the cut at x = 483 um, where bank 0 ends
+and the west gap opens, and a similar load at the east gap. The global router
+takes what does not fit through the die's south margin. That costs slack on
+long nets and, for a clock net, skew (runs r01 to r05).
+
+Final stage
+-----------
+
+* The netlist is written before the fill, because fill cells carry no
+  logic. Fill cells of 8, 4, 2 and 1 sites fill the rows. Decap cells are left
+  out, because after routing they can break spacing to the wires.
+* The database and the DEF are written before any extraction, which drops
+  the router's patches.
+* Each corner is extracted with its own rules to ``build/ifu/spef``, and the
+  final timing is read from those files.
+* ``flow/stream_gds.py`` merges the DEF with the kit's cell GDS and the SRAM
+  GDS in KLayout, copies the pin shapes of met1 to met5 from datatype 16 to
+  20 so that the wires reach them, and drops the library cells that the
+  design does not use.
+
+Hand-off views
+--------------
+
+``make views`` writes these to ``build/ifu/handoff``. Each Liberty and SDC
+view is written in a session of its own, because a session with several
+corners or modes loaded mixes them.
+
+=============================== =============================================
+file                            content
+=============================== =============================================
+``ifu.gds``                     merged GDS
+``ifu.lef``                     abstract, every used layer blocked over the die
+``ifu.v``                       final netlist without fill
+``ifu_CORNER.spef``             parasitics at ss, tt and ff
+``ifu_CORNER.lib``              timing model at ss, tt and ff
+``ifu_func.sdc``, ``ifu_shift.sdc`` constraints as read with the tree built
+=============================== =============================================
+
+The timing models are written from the functional SDC without its
+``set_driving_cell`` lines, because the model would count the driver into
+every arc and the parent adds its own. The model leaves out the exceptions
+between ``clk`` and ``pclk``, so it is tighter than the block across the
+crossing.
+
+Results
+-------
+
+RESULTS
+
+Not checked
+-----------
+
+* DRC, LVS, static IR drop and power, which sign-off runs on the GDS.
+* Equivalence of the final netlist, which now has clock tree and repair
+  cells.
