@@ -71,7 +71,7 @@ var
   quiet: boolean;                    -- no more unrequested flushes
 
 
--- HELPERS
+-- PROCEDURES
 function credit_start(): credit_t;
 begin
   if next_stepping then

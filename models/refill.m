@@ -75,7 +75,7 @@ var
   quiet: boolean;
 
 
--- HELPERS
+-- PROCEDURES
 function set_of(l: line_t): set_t;
 begin
   return l % SETS;

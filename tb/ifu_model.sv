@@ -284,7 +284,7 @@ module ifu_model #(
 
   assign scan_out = '0;
 
-  // HELPERS
+  // FUNCTIONS
   function automatic logic [31:0] expand(input logic [15:0] half);
     return {5'b0, half[15:5], 11'b0, half[4:2], half[1], 1'b1};
   endfunction
