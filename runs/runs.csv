@@ -12,3 +12,9 @@ depth 6 trial,d01-6,place,0.673,0.000,0.466,n/a,n/a,407473
 depth 7 trial,d01-7,place,0.268,0.000,0.510,n/a,n/a,417110
 depth 8 trial,d01-8,place,-1.215,-187.508,0.351,n/a,n/a,425464
 first whole sign-off,w01,signoff,-0.778,-125.2,0.010,0,0,431679
+first clock tree and route,r01,route,-1.207,-23.933,0.072,0,0,406039
+north pins by group,r02,global route (failed),n/a,n/a,n/a,n/a,n/a,n/a
+repair on routed wires,r03,route,-0.017,-0.017,0.059,0,0,407473
+tree on extraction estimates,r04,detailed route (failed),n/a,n/a,n/a,0,2,407473
+routed tree evened out,r05,route,-1.428,-66.870,-0.020,0,0,n/a
+clock layers and rules,r06,global route (failed),n/a,n/a,n/a,n/a,n/a,n/a
