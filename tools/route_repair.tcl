@@ -3,9 +3,9 @@
 # extraction in the final stage.
 set_extraction_rules_file [dict get $rc_rules $slow_corner]
 
-# A round that leaves a short is taken back by the repair itself, but the extraction that finds it ends the
-# stage under --no-guess unless its error counts as handled.
-check_run -handled RCX-0572
+# A round that leaves a short is taken back by the repair itself, but the extraction that finds it would
+# end the stage under --no-guess. The stage's own checks still fail any short that stays.
+check_run -allow RCX-0572
 
 # TIMING
 # Each round extracts, sizes and buffers, routes the changed nets again, and is taken back if it loses
