@@ -6,7 +6,7 @@ route and the final stage to a GDS and the hand-off views. The scripts are
 ``flow/corners.tcl``, ``flow/cts.tcl``, ``flow/route.tcl``,
 ``flow/finish.tcl``, ``flow/stream_gds.py`` and ``flow/views.tcl``, and the
 make targets are ``cts``, ``route``, ``final``, ``gds``, ``views`` and
-``picture``. The figures are from run r05 in ``runs/``.
+``picture``. The figures are from run r07 in ``runs/``.
 
 Corners
 -------
@@ -14,13 +14,13 @@ Corners
 Every stage from the clock tree on times two corners at once and repairs at
 both.
 
-============== ================================ ========================
-corner         cell library                     extraction rules
-============== ================================ ========================
-ss_100C_1v60   ``sky130_fd_sc_hd__ss_100C_1v60`` ``*.max.calibre``
-ff_n40C_1v95   ``sky130_fd_sc_hd__ff_n40C_1v95`` ``*.min.calibre``
-tt_025C_1v80   ``sky130_fd_sc_hd__tt_025C_1v80`` ``*.nom.calibre``
-============== ================================ ========================
+============== =================================== ===================
+corner         cell library                        extraction rules
+============== =================================== ===================
+ss_100C_1v60   ``sky130_fd_sc_hd__ss_100C_1v60``   ``*.max.calibre``
+ff_n40C_1v95   ``sky130_fd_sc_hd__ff_n40C_1v95``   ``*.min.calibre``
+tt_025C_1v80   ``sky130_fd_sc_hd__tt_025C_1v80``   ``*.nom.calibre``
+============== =================================== ===================
 
 The typical corner is extracted for the hand-off views and the clock report
 only. The SRAM has a typical view alone, so both timing corners read it, and
@@ -43,6 +43,11 @@ The ``clk0`` pins of the ten SRAMs and the fetch-buffer flops (every instance
 under ``u_fetch_buffer``, most of them behind the block clock gates) must
 therefore see ``clk`` within 0.3 ns of each other at every corner.
 ``make clock-report`` measures it on the final DEF and SPEF.
+
+Before the tree is built, every net between a port and its one buffer is
+set ``dont_touch``. Repair had otherwise taken out the buffer behind
+``preset_n``, which sign-off requires at each port, and moved other input
+buffers away from their ports.
 
 Once the tree stands, the functional SDC is read again with
 ``::clock_tree_built`` set, so that the port delays move from the clock
@@ -72,14 +77,17 @@ in the rows and at the SRAM pins.
   because the global routes take some nets the long way round the crowded
   channel, and only the routed wires price that. Each round of sizing and
   buffering is routed again and taken back if it loses slack or adds
-  violations.
+  violations. Repair on the global routes was dropped after r01, where the
+  incremental route took the new buffers round the same detours.
 
 The channel between the macro rows carries only met1 and met3 along it, about
 1,000 free tracks over its 274 um once the met1 rails are taken off. The
-netlist of r05 needs 966 nets across the cut at x = 483 um, where bank 0 ends
-and the west gap opens, and a similar load at the east gap. The global router
-takes what does not fit through the die's south margin. That costs slack on
-long nets and, for a clock net, skew (runs r01 to r05).
+netlist of r06 and r07 needs 966 nets across the cut at x = 483 um, where
+bank 0 ends and the west gap opens, and r01 found a similar load at the east
+gap. The global router takes what does not fit through the die's south
+margin. That costs slack on long nets and, for a clock net, skew (runs r01 to
+r06). Spreading the north pins over the gaps by group moved the crowding to
+another gap (r02).
 
 Final stage
 -----------
@@ -103,16 +111,16 @@ Hand-off views
 view is written in a session of its own, because a session with several
 corners or modes loaded mixes them.
 
-=============================== =============================================
-file                            content
-=============================== =============================================
-``ifu.gds``                     merged GDS
-``ifu.lef``                     abstract, every used layer blocked over the die
-``ifu.v``                       final netlist without fill
-``ifu_CORNER.spef``             parasitics at ss, tt and ff
-``ifu_CORNER.lib``              timing model at ss, tt and ff
+=================================== =============================================
+file                                content
+=================================== =============================================
+``ifu.gds``                         merged GDS
+``ifu.lef``                         abstract, every used layer blocked over the die
+``ifu.v``                           final netlist without fill
+``ifu_CORNER.spef``                 parasitics at ss, tt and ff
+``ifu_CORNER.lib``                  timing model at ss, tt and ff
 ``ifu_func.sdc``, ``ifu_shift.sdc`` constraints as read with the tree built
-=============================== =============================================
+=================================== =============================================
 
 The timing models are written from the functional SDC without its
 ``set_driving_cell`` lines, because the model would count the driver into
@@ -123,7 +131,29 @@ crossing.
 Results
 -------
 
-RESULTS
+The extracted figures of r07, the depth-7 netlist of 31,928 cells, at the
+slow and fast corners:
+
+================================ ==================== ====================
+figure                           ss_100C_1v60         ff_n40C_1v95
+================================ ==================== ====================
+setup WNS / TNS                  -0.541 / -120.05 ns  +3.545 / 0 ns
+hold WNS                         +0.352 ns            +0.060 ns
+``clk`` arrival at the sinks     3.787 to 4.591 ns    1.348 to 1.642 ns
+``pclk`` arrival at the sinks    0.681 to 0.762 ns    0.261 to 0.294 ns
+SRAM to fetch-buffer spread      0.392 ns             0.124 ns
+================================ ==================== ====================
+
+* The spread is 0.217 ns at tt. It misses at ss between two SRAMs, bank 2 of
+  way 1 and the tag, and the fetch-buffer flops lie between them.
+* The setup misses are the redirect inputs into the event counters and the
+  fetch control, which missed by 0.39 ns already at placement.
+* The router leaves 0 violations. Sign-off's antenna check finds 26 nets over
+  the ratio, and 67 pins stay over the 0.75 ns slew limit.
+* Cell area is 453,180 um2 in 44,393 cells, and cells, taps and macros fill
+  82.3% of the core.
+* The flow from synthesis to the views takes about 12 minutes on 8 threads,
+  10 of them in the route stage.
 
 Not checked
 -----------

@@ -14,16 +14,16 @@ slew limit (``antload`` cells among the 117). Netlist of 30,814 cells.
     Round 2 kept: setup slack 0.000, total 0.000, hold slack 0.051, pins at or over limits 262.
     Round 38 kept: setup slack 0.006, total 0.000, hold slack 0.051, pins at or over limits 10.
 
-================================ ============ ============
-figure                           r01          r03
-================================ ============ ============
-WNS / TNS, ss (extracted)        -1.207 / -23.9  -0.017 / -0.017 ns
-hold, ff (extracted)             0.072 ns     0.059 ns
-slew violations (0.75 ns)        117          9
-router violations                0            0
-route stage                      141 s        640 s
-SRAM to fetch-buffer spread, ss  n/a          0.407 ns (limit 0.3)
-================================ ============ ============
+================================ ================= =================
+figure                           r01               r03
+================================ ================= =================
+WNS / TNS, ss (extracted)        -1.207 / -23.9 ns -0.017 / -0.017 ns
+hold, ff (extracted)             0.072 ns          0.059 ns
+slew violations (0.75 ns)        117               9
+router violations                0                 0
+route stage                      141 s             640 s
+SRAM to fetch-buffer spread, ss  not measured      0.407 ns
+================================ ================= =================
 
 The clock report failed at the slow corner::
 
@@ -37,4 +37,4 @@ while the SRAM clock pins moved little. Building the tree on estimates from
 the extraction rules (r04) did not help. Evening out the routed tree with the
 router's clock repair did: on this database it gave 0.238 ns at ss, 0.164 ns
 at tt and 0.096 ns at ff, with setup at 0.266 ns and 0 router violations.
-That step is now the last of the route stage.
+That step was added to the end of the route stage, and r05 took it out again.

@@ -13,5 +13,4 @@ route then did not close::
 Both shorts lie at the south-west corner of bank 3's north macro, at the
 mouth of the east north gap, where r01 found the congestion peak. The repair
 on routed wires stopped at its first extraction on the shorted nets, after
-1,214 s. The estimate change was taken back, and the spread is mended on the
-routed tree instead (r03, r05).
+1,214 s. The estimate change was taken back.

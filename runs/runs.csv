@@ -18,3 +18,4 @@ repair on routed wires,r03,route,-0.017,-0.017,0.059,0,0,407473
 tree on extraction estimates,r04,detailed route (failed),n/a,n/a,n/a,0,2,407473
 routed tree evened out,r05,route,-1.428,-66.870,-0.020,0,0,n/a
 clock layers and rules,r06,global route (failed),n/a,n/a,n/a,n/a,n/a,n/a
+depth-7 routed layout,r07,route,-0.541,-120.054,0.060,0,0,416322
