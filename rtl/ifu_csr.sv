@@ -47,6 +47,8 @@ module ifu_csr (
   logic [COUNTERS-1:0]       events;
   logic [COUNTERS-1:0]       count_write;
   logic [COUNTERS-1:0][31:0] count;
+  logic [COUNTERS-1:0][31:0] count_base;
+  logic [COUNTERS-1:0]       count_pending;   // event of the last cycle, not yet in the base
   logic [31:0]               read_value;
 
   // DECODE
@@ -77,19 +79,31 @@ module ifu_csr (
   assign status = {17'b0, st_credits, st_credits_in_hand, 1'b0, st_queued, 1'b0, st_idle, st_stopped, st_sweeping};
 
   // EVENT COUNTERS
+  // Several events come late in the cycle, so each is registered first and
+  // added one cycle later. A counter reads as its base plus the pending event,
+  // which gives the same value in every cycle as an immediate count.
   assign events = {ev_credit_stall, ev_prediction, ev_redirect, ev_prefetch, ev_miss, ev_packet};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
+      count_base <= '0;
+      count_pending <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
         if (count_write[i]) begin
-          count[i] <= acc_wdata;
-        end else if (events[i]) begin
-          count[i] <= count[i] + 32'd1;
+          count_base[i] <= acc_wdata;
+          count_pending[i] <= 1'b0;
+        end else begin
+          count_base[i] <= count[i];
+          count_pending[i] <= events[i];
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      count[i] = count_base[i] + 32'(count_pending[i]);
     end
   end
 

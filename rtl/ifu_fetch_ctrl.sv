@@ -123,8 +123,27 @@ module ifu_fetch_ctrl #(
   assign redirect_target = rdr_valid ? rdr_target : held_target_q;
   assign forced_flush = held_q | rdr_flush | idle_q;
 
-  for (genvar m = 0; m < 5; m++) begin : g_recent
-    assign recent[m] = (rdr_packet_id == 5'(packet_id - 5'(m)));
+  // The ids of the four packets before the current one are held in registers
+  // that count with every issue, as the aligner's own id does, so that R only
+  // meets a plain comparison.
+  logic [4:1][4:0] earlier_id_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 1; m < 5; m++) begin
+        earlier_id_q[m] <= 5'(0 - m);
+      end
+    end else if (issue) begin
+      for (int m = 1; m < 5; m++) begin
+        earlier_id_q[m] <= earlier_id_q[m] + 5'd1;
+      end
+    end
+  end
+
+  assign recent[0] = rdr_packet_id == packet_id;
+
+  for (genvar m = 1; m < 5; m++) begin : g_recent
+    assign recent[m] = rdr_packet_id == earlier_id_q[m];
   end
 
   assign slots_done = issue ? ~(|recent[3:0]) : ~(|recent[4:1]);

@@ -170,21 +170,69 @@ module ifu_issue_queue (
     end
   end
 
-  // DISPATCHER PORT
-  // The fields read as zero while the queue is empty, and the lanes of an
-  // error packet read as zero too.
-  entry_t head_entry;
-  entry_t head_mask;
-  entry_t lanes_mask;
+  // HEAD SELECTS
+  // The output mux is driven by register copies of the head pointer, one for
+  // each slot lane and one for the other fields, because a single select
+  // drove every output bit through a long buffer tree. The copies follow the
+  // early head pointer. Whether the head is valid, and for the lanes whether
+  // it is an error packet, comes late and is held in one flop for each copy,
+  // applied after the mux.
+  logic [DEPTH-1:0]      error_d;
+  logic                  head_error_d;
+  logic [7:0][DEPTH-1:0] lane_head_q;
+  logic [DEPTH-1:0]      field_head_q;
+  logic [7:0]            lane_valid_q;
 
   always_comb begin
-    head_entry = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_mask = (head_q[i] & head_valid_q) ? '1 : '0;
-      lanes_mask = '1;
-      lanes_mask.slot_valid = entry_q[i].error ? '0 : '1;
-      lanes_mask.slot_insn = entry_q[i].error ? '0 : '1;
-      head_entry = head_entry | (head_mask & lanes_mask & entry_q[i]);
+      error_d[i] = push[i] ? w_error : entry_q[i].error;
+    end
+  end
+
+  assign head_error_d = |(head_d & error_d);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_head_q <= {8{6'b1}};
+      field_head_q <= 6'b1;
+      lane_valid_q <= '0;
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_head_q[lane] <= head_d;
+        lane_valid_q[lane] <= |(valid_d & head_d) & ~head_error_d;
+      end
+      field_head_q <= head_d;
+    end
+  end
+
+  // DISPATCHER PORT
+  // The fields read as zero while the queue is empty.
+  entry_t head_entry;
+  entry_t head_fields;
+
+  always_comb begin
+    head_fields = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        head_fields.slot_valid[lane] = head_fields.slot_valid[lane] | (lane_head_q[lane][i] & entry_q[i].slot_valid[lane]);
+        head_fields.slot_insn[32 * lane +: 32] = head_fields.slot_insn[32 * lane +: 32]
+          | ({32{lane_head_q[lane][i]}} & entry_q[i].slot_insn[32 * lane +: 32]);
+      end
+      head_fields.pc = head_fields.pc | ({23{field_head_q[i]}} & entry_q[i].pc);
+      head_fields.length = head_fields.length | ({4{field_head_q[i]}} & entry_q[i].length);
+      head_fields.packet_id = head_fields.packet_id | ({5{field_head_q[i]}} & entry_q[i].packet_id);
+      head_fields.pred_taken = head_fields.pred_taken | (field_head_q[i] & entry_q[i].pred_taken);
+      head_fields.pred_target = head_fields.pred_target | ({23{field_head_q[i]}} & entry_q[i].pred_target);
+      head_fields.loop_end = head_fields.loop_end | (field_head_q[i] & entry_q[i].loop_end);
+      head_fields.error = head_fields.error | (field_head_q[i] & entry_q[i].error);
+    end
+  end
+
+  always_comb begin
+    head_entry = head_valid_q ? head_fields : '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      head_entry.slot_valid[lane] = head_fields.slot_valid[lane] & lane_valid_q[lane];
+      head_entry.slot_insn[32 * lane +: 32] = head_fields.slot_insn[32 * lane +: 32] & {32{lane_valid_q[lane]}};
     end
   end
 

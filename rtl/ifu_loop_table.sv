@@ -35,10 +35,13 @@ module ifu_loop_table (
   logic [4:0]         pointer;              // next entry to allocate
 
   // PENDING WRITE
-  // An update finds or allocates its entry in its own cycle and writes it in
-  // the next. Every read of the table in that next cycle sees the write through
-  // the bypasses below, so the late upd_pc drives only the match, the pointer
-  // and these registers.
+  // An update is matched in its own cycle, and the matches are registered. The
+  // entry is chosen and written in the next cycle, and every read of the table
+  // in that cycle sees the write through the bypasses below, so the late upd_pc
+  // drives only the compare and these registers.
+  logic               pending_update;
+  logic [ENTRIES-1:0] pending_match;
+  logic               pending_hit;
   logic [ENTRIES-1:0] pending_select;       // entry written in this cycle
   logic               pending_taken;
   logic               pending_allocate;
@@ -71,34 +74,38 @@ module ifu_loop_table (
   end
 
   // UPDATE
-  logic               update;
-  logic               update_hit;
-  logic               allocate;
-  logic [ENTRIES-1:0] update_select;
+  // The pointer moves in the pending cycle, which is still before the next
+  // update chooses its entry.
+  logic update;
 
   assign update = upd_valid & upd_loop_end & ~sweeping;
-  assign update_hit = |update_match;
-  assign allocate = update & ~update_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_update <= 1'b0;
+      pending_match <= '0;
+      pending_taken <= 1'b0;
+    end else begin
+      pending_update <= update;
+      pending_match <= update_match;
+      pending_taken <= upd_taken;
+    end
+  end
+
+  assign pending_hit = |pending_match;
+  assign pending_allocate = pending_update & ~pending_hit;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      update_select[i] = update & (update_match[i] | (~update_hit & (pointer == 5'(i))));
+      pending_select[i] = pending_update & (pending_match[i] | (~pending_hit & (pointer == 5'(i))));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer <= 5'd0;
-      pending_select <= '0;
-      pending_taken <= 1'b0;
-      pending_allocate <= 1'b0;
-    end else begin
-      if (allocate) begin
-        pointer <= pointer + 5'd1;
-      end
-      pending_select <= update_select;
-      pending_taken <= upd_taken;
-      pending_allocate <= allocate;
+    end else if (pending_allocate) begin
+      pointer <= pointer + 5'd1;
     end
   end
 
