@@ -1387,8 +1387,19 @@ module ifu_tb;
     #0.5;
     rst_n = 0;
     preset_n = 0;
-    compare_clk_enabled = 1;
-    compare_pclk_enabled = 1;
+    // In a two-state simulation a flop whose reset net starts low takes the
+    // reset at its first clock edge, where the hardware clears it at once, so
+    // each clock's comparison starts after its first edge in reset.
+    fork
+      begin
+        @(posedge clk);
+        #0.1 compare_clk_enabled = 1;
+      end
+      begin
+        @(posedge pclk);
+        #0.1 compare_pclk_enabled = 1;
+      end
+    join_none
     #(minimum_reset() + 3.1);
     settle();
     plan_startup();
