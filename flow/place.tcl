@@ -91,9 +91,13 @@ puts $out [format "cells and taps after global placement %10.0f um2  %5.1f %%" $
 close $out
 
 # PORT BUFFERS AND REPAIR
+# scan_mode is a constant in both modes, so the timer gives its net no slew and repair would leave the
+# clock gates' test enables on one long wire. The constant is lifted while the design rules are repaired.
 buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -skip_pin_swap
 
 # SPARE CELLS
