@@ -25,6 +25,7 @@ run                                             loop slack
 =============================================== ===============
 d01-7, placed, estimated wires, ideal clocks    +1.513 ns
 w01, routed, extracted at ss, built clock tree  +0.690 ns
+w02, routed, extracted at ss, built clock tree  +0.918 ns
 =============================================== ===============
 
 The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
@@ -67,3 +68,43 @@ was set aside until it can be judged on a routed layout. The next attempt
 keeps the two copies for the stream and fetch decisions and stores each queue
 entry's neighbour ids, so that the discard compare needs no arithmetic on
 ``rdr_packet_id``.
+
+The round of run r09
+--------------------
+
+The latest routed layout before this round, r07, still missed setup at ss by
+up to 0.541 ns on 466 ends, mostly behind the 6.25 ns redirect budget and
+the aligner's issue. Four paths were restructured without changing a cycle,
+and every testbench run, the four-state reset check and the mutation check
+passed on the result.
+
+================================= ======================================== =========== ===========
+path                              change                                   before      after
+================================= ======================================== =========== ===========
+``rdr_packet_id`` to the redirect ``rdr_packet_id`` is compared with       -0.541 ns   +0.304 ns
+decisions                         registered copies of the last four       (r07)       (w02, all
+                                  packet ids, which count with every                   paths)
+                                  issue, in place of ids formed by
+                                  subtraction; the compare took 1.1 ns
+                                  against 1.95 ns
+aligner issue and redirect to     each counter holds a base and the event  -0.389 ns   met
+the event counters                of the last cycle, and reads as their    (r07)       (w02)
+                                  sum, which equals the immediate count
+                                  in every cycle
+``upd_pc`` to the loop-exit       the raw matches are registered, and the  -0.403 ns   +0.304 ns
+table                             entry and the pointer move are decided   (r07)       (w02, worst
+                                  in the pending cycle from registers                  path)
+issue-queue head to ``dsp_``      the output mux is driven by nine         -0.340 ns   +0.763 ns
+outputs                           register copies of the head pointer;     (r07)       (w02)
+                                  the late valid and error terms are held
+                                  in eight flops and applied after the
+                                  mux
+``current_q`` to the window mux   five register copies of the window       -0.343 ns   not adopted
+                                  selects; their late inputs then ran to   (r07)       (r08:
+                                  105 flops spread over the fetch buffer               -0.823 ns)
+================================= ======================================== =========== ===========
+
+The third round of the earlier table is replaced by the first row: the
+comparison now needs no arithmetic on the late input, and the issue queue's
+discard compare keeps its ids as before.
+

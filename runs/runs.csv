@@ -19,3 +19,6 @@ tree on extraction estimates,r04,detailed route (failed),n/a,n/a,n/a,0,2,407473
 routed tree evened out,r05,route,-1.428,-66.870,-0.020,0,0,n/a
 clock layers and rules,r06,global route (failed),n/a,n/a,n/a,n/a,n/a,n/a
 depth-7 routed layout,r07,route,-0.541,-120.054,0.060,0,0,416322
+window-select copies,r08,route,-0.823,-119.258,0.052,n/a,0,424639
+restructured RTL,r09,route,0.243,0.000,0.042,n/a,0,419301
+second whole sign-off,w02,signoff,0.304,0.000,0.052,n/a,1,419301
