@@ -7,8 +7,9 @@ and the standard cells in the channel between the rows and in the gaps
 between the macros. The outline is a 2.5:1 rectangle sized from the
 synthesized netlist. The scripts are ``flow/floorplan.tcl``,
 ``flow/tapcell.tcl``, ``flow/pdn.tcl``, ``flow/place.tcl`` and
-``flow/spares.tcl``, and every figure below is from run p08 (see ``runs/``),
-on the RTL of that run.
+``flow/spares.tcl``. The figures of the core size and the macro placement
+are from run r09 on the frozen RTL, and the later sections name their runs
+(see ``runs/``).
 
 Core size
 ---------
@@ -32,15 +33,15 @@ repair. The placeable area is the core less the macros, their 10 um halos
   2.72 um.
 
 ============================================ ==============
-figure                                       p08
+figure                                       r09, frozen RTL
 ============================================ ==============
-standard cells, flops at scan size           338,264 um2
-placeable area needed (46% less taps)        762,593 um2
-core                                         2675.36 x 1068.96 um
+standard cells, flops at scan size           347,367 um2
+placeable area needed (46% less taps)        783,114 um2
+core                                         2687.32 x 1074.40 um
 macros with halos                            2,020,303 um2
-north corridors                              80,057 um2
-placeable area built                         759,492 um2
-cells and taps before placement              46.3%
+north corridors                              84,931 um2
+placeable area built                         782,022 um2
+cells and taps before placement              46.2%
 cells and taps after global placement        53.6%
 ============================================ ==============
 
@@ -70,24 +71,24 @@ share one gap.
      - 10.12 um
      - bank 0, MY
      - bank 0, R180
-     - 85.10 um, port-0 pins of both
+     - 89.24 um, port-0 pins of both
    * - 1
-     - 575.00 um
+     - 579.14 um
      - bank 1, R0
      - bank 1, MX
-     - 85.10 um, port-0 pins of the tag and BTB
+     - 89.24 um, port-0 pins of the tag and BTB
    * - 2
-     - 1139.88 um
+     - 1148.16 um
      - tag, R0
      - BTB, MX
      - 20.00 um, port-1 pins only
    * - 3
-     - 1639.66 um
+     - 1647.94 um
      - bank 2, MY
      - bank 2, R180
-     - 86.26 um, port-0 pins of both
+     - 89.94 um, port-0 pins of both
    * - 4
-     - 2205.70 um
+     - 2217.66 um
      - bank 3, R0
      - bank 3, MX
      - core edge
@@ -103,7 +104,7 @@ share one gap.
   and the tap step cuts the rows under it. No two macros come closer than two
   halos, which the floorplan script checks together with the core edges and
   the manufacturing grid.
-* The channel between the rows is 273.96 um (253.96 um between halos).
+* The channel between the rows is 279.40 um (259.40 um between halos).
 
 Corridors and gap mouths
 ------------------------
@@ -111,7 +112,7 @@ Corridors and gap mouths
 The dispatcher, redirect and update pins (403 in all) run down the three wide
 north gaps. Each gap is a soft blockage from the core edge down to the halo
 under the row, so the global placer keeps logic out and only the port buffers
-are legalized into it. The corridors are 65.10 um and 66.26 um wide between
+are legalized into it. The corridors are 69.24 um and 69.94 um wide between
 the halos, outside the placeable area.
 
 The south gaps are open for cells. In run p03 global routing ran short of
