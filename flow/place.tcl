@@ -14,7 +14,8 @@ set_dont_use {
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 }
-set_placement_padding -masters $padded_masters -left 1 -right 1
+# A tie cell next to some cells breaks npc.2, so it keeps one free site on each side.
+set_placement_padding -masters $tie_master -left 1 -right 1
 
 # AREAS
 proc cell_area {block dbu} {

@@ -9,9 +9,6 @@ set slow_lib $cells_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
-# These cells carry npc shapes at their edges that break npc.2 against some neighbours, so each
-# legalization keeps one free site beside them.
-set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
 set port_buffer sky130_fd_sc_hd__buf_4
 set macro_halo 10.0 ;# um on every side of an SRAM
 set tap_distance 14.0 ;# um, so every cell lies within 15 um of a tap
