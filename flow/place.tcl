@@ -10,9 +10,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CELLS FOR REPAIR
+# o21ai_0 has an npc shape at its edge that broke npc.2 against an and2_0 (w02). o21ai_1 has the same
+# size, so the flow and synthesis leave o21ai_0 out.
 set_dont_use {
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
-  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__o21ai_0
 }
 # A tie cell next to some cells breaks npc.2, so it keeps one free site on each side.
 set_placement_padding -masters $tie_master -left 1 -right 1
