@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # CELLS FOR REPAIR
 set_dont_use {
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
-  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__o21ai_0
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 }
 set_placement_padding -masters $tie_master -left 1 -right 1
 

@@ -10,11 +10,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CELLS FOR REPAIR
-# o21ai_0 has an npc shape at its edge that broke npc.2 against an and2_0 (w02). o21ai_1 has the same
-# size, so the flow and synthesis leave o21ai_0 out.
 set_dont_use {
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
-  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__o21ai_0
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 }
 # A tie cell next to some cells breaks npc.2, so it keeps one free site on each side.
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -93,13 +91,9 @@ puts $out [format "cells and taps after global placement %10.0f um2  %5.1f %%" $
 close $out
 
 # PORT BUFFERS AND REPAIR
-# scan_mode is a constant in both modes, so the timer gives its net no slew and repair would leave the
-# clock gates' test enables on one long wire. The constant is lifted while the design rules are repaired.
 buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_mode]
 repair_design
-set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -skip_pin_swap
 
 # SPARE CELLS

@@ -17,7 +17,7 @@ set spare_group_cells {
   sky130_fd_sc_hd__or2_1 2
   sky130_fd_sc_hd__xor2_1 1
   sky130_fd_sc_hd__a21oi_1 1
-  sky130_fd_sc_hd__o21ai_1 1
+  sky130_fd_sc_hd__o21ai_0 1
 }
 
 # Centre of the placed cells whose names match, or of the channel where none match.
