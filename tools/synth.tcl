@@ -22,11 +22,11 @@ read_liberty $cells_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty $option(sram_lib)
 read_lef -tech $cells_dir/techlef/sky130_fd_sc_hd__nom.tlef
 
-# Scan flops, enable flops, latches, the kit's special-purpose cells and o21ai_0 (npc.2) stay out of the netlist.
+# Scan flops, enable flops, latches and the kit's special-purpose cells stay out of the netlist.
 # The scan swap takes plain flops only, and enable flops would become the slow sedfxtp.
 set_dont_use {
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dl*
-  sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__o21ai_0
+  sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
 }
 
 # REGISTERS
