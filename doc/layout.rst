@@ -131,7 +131,10 @@ crossing.
 Results
 -------
 
-The extracted figures of r07, the depth-7 netlist of 31,928 cells, at the
+The frozen RTL routes with these scripts as run r09 (setup +0.243 ns at ss,
+hold +0.042 ns at ff, 45 pins over slew or load limits), and its whole
+sign-off is run w02, whose misses stand in ``signoff/pending``. The clock
+and antenna notes above still hold for it. The extracted figures of r07, the depth-7 netlist of 31,928 cells, at the
 slow and fast corners:
 
 ================================ ==================== ====================

@@ -32,11 +32,13 @@ Diagnosis and fixes:
   survivors as before.
 * 11 of the 90 slews are the clock gates' test enables on ``scan_mode``. The
   net is constant in both modes, so the flow's timer gave it no slew and
-  repair left it unbuffered. Placement now repairs it with the constant
-  lifted (1.81 ns before, 0.41 ns after, estimated at placement). Most of
-  the rest are load buffers and antenna load gates on long channel nets.
+  repair left it unbuffered. Repairing it in placement with the constant
+  lifted cut it from 1.81 to 0.41 ns at placement, but was taken back with
+  the layout it led to (run r10). Most of the rest are load buffers and
+  antenna load gates on long channel nets.
 * npc.2 is a known spacing fault of the kit where some cells abut; here an
-  ``o21ai_0`` placed against an ``and2_0`` by a repair.
+  ``o21ai_0`` placed against an ``and2_0`` by a repair. Both cures tried in
+  r10 were taken back.
 * antenna, the clock slew at tt and the spread below are work for the
   clock-tree and routing stages.
 
