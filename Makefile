@@ -8,6 +8,9 @@ include tools/equiv.mk
 -include tb/bench.mk
 -include models/model.mk
 include ci.mk
+include eco/source.mk
+-include eco/bench.mk
+-include eco/layout.mk
 include signoff.mk
 
 .PHONY: help

@@ -80,3 +80,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_packets_per_kcycle"
 min = 990
+
+# OUTLINE
+# 46% starting utilization on the frozen netlist gives a die of about 2.97 mm2 (2.5:1)
+[[goal]]
+figure = "die_area_um2"
+min = 2955000
+max = 2985000
