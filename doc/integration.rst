@@ -34,10 +34,10 @@ inside the block through a two-flop synchronizer each. The chip may therefore
 release them without regard to either clock.
 
 * ``rst_n`` must also be the dispatcher's credit reset and the AXI4 port's
-  ARESETn. The block starts with four credits and no reads outstanding after
-  it, and a dispatcher or interconnect that kept state across it would
-  overflow the credit count or return a beat for a read the block has
-  forgotten.
+  ARESETn. The block starts with four credits (three in the ECO revision) and
+  no reads outstanding after it, and a dispatcher or interconnect that kept
+  state across it would overflow the credit count or return a beat for a
+  read the block has forgotten.
 * ``preset_n`` must also reset the APB master. A master that held an access
   phase across ``preset_n`` would see that access start again after the
   release, and a write would be performed a second time.

@@ -160,3 +160,28 @@ preset_n during a register access            the ``pclk`` side forgets it; a wri
 rst_n with reads outstanding or credits      both are forgotten, as the dispatcher and the
 out                                          AXI4 port share rst_n
 =========================================== ==================================================
+
+ECO revision
+------------
+
+The revision for the next dispatcher stepping keeps every port and register
+above. These entries read differently in it:
+
+=========================================== ==================================================
+entry                                       ECO revision
+=========================================== ==================================================
+``dsp_credit``                              one credit returned in this cycle, spent from
+                                            the second cycle after it
+``STATUS[14:12]``                           credit count, 0 to 3 (3 after reset); a credit
+                                            returned in the cycle before is not yet counted
+``STATUS[11:8]``                            credits in hand, -6 to 3, from that count
+credit return and issue in one cycle        the credit returned in cycle t and the packet
+                                            sent in t+1 change the count at the end of t+1
+loop-end packet with fewer than two          the aligner holds it, and nothing issues in
+credits in hand                              that cycle
+rst_n with credits out                      the count returns to 3 and the return register
+                                            clears
+=========================================== ==================================================
+
+The specification's section "Revision for the next dispatcher stepping"
+gives the cycle rules, what each dispatcher stepping needs, and the rates.

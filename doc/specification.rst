@@ -300,8 +300,8 @@ it waits for a credit.
 
 Credits in hand is the credit count less the number of queued packets, both at
 the start of the cycle. It is read in ``STATUS`` and is the figure that the
-next dispatcher stepping uses: with three credits, a packet holding a loop-end
-branch issues only while two credits are in hand.
+ECO revision's two-credit rule uses (section "Revision for the next dispatcher
+stepping").
 
 Cache
 -----
@@ -547,3 +547,147 @@ Full scan: every flip-flop is a scan flip-flop, in eight chains, seven in the
 ``clk`` domain and one in the ``pclk`` domain. ``scan_mode`` bypasses the reset
 synchronizers and holds the clock gates open. In shift mode ``scan_en`` and
 ``scan_mode`` are 1 and both clocks run at 20 MHz.
+
+Revision for the next dispatcher stepping
+-----------------------------------------
+
+The unit ships in two revisions. The base revision is the one described
+above and pairs with the current stepping of the dispatcher. The ECO
+revision pairs with the next stepping, whose skid buffer holds three packets
+instead of four and whose credits come back a cycle later. It is the base
+with the functional ECO applied, and it differs only at the dispatcher port
+and in the aligner's issue condition. Whatever this section does not change
+is as in the base.
+
+===================================== ======================== ==========================
+item                                  base revision            ECO revision
+===================================== ======================== ==========================
+dispatcher stepping                   current                  next
+credit count after reset              4                        3
+``dsp_credit`` high in cycle t        spent from cycle t+1     spent from cycle t+2
+packet holding a loop-end branch      issues like any other    issues only with two
+                                                               credits in hand
+===================================== ======================== ==========================
+
+Credits
+~~~~~~~
+
+The credit count is 3 after reset and lies between 0 and 3. A cycle with
+``dsp_credit`` high sets a return register at its end, and the register adds
+one to the count at the end of the next cycle. ``dsp_valid`` is still the
+head's valid bit AND a non-zero credit count, both registered. A credit
+returned in cycle t is therefore counted from the start of cycle t+2, and a
+packet can be sent on it in cycle t+2 but never in t+1. Over cycle t the count
+changes by the return register (the credit of cycle t-1) less the packet sent
+in t. ``rst_n`` clears the return register with the count, and credits are
+ignored while the ``clk`` domain is in reset, as in the base.
+
+The two-credit rule
+~~~~~~~~~~~~~~~~~~~
+
+In cycle t the aligner issues a packet that holds a loop-end branch only when
+two or more credits are in hand at the start of cycle t. Credits in hand are
+the credit count less the queued packets, both at the start of the cycle, so
+they lie between -6 and 3, and a credit still in the return register is not
+in hand. The other conditions for an issue are those of the base.
+
+The rule holds back exactly the packets that would enter the issue queue with
+``loop_end`` set: packets that are not error packets and hold a 32-bit
+instruction with ``h[15:9] = 7'h7F``, in a delay slot or not. An error packet
+is never held by the rule, even when the halfwords of its good blocks form a
+loop-end branch, because it carries no ``loop_end``. No other packet is held.
+
+A held packet is neither skipped nor overtaken. Nothing issues in that cycle,
+the position stays, and the same walk is tried again in the next cycle. Stage
+A fetches as usual. The packet's prediction is made in the cycle in which it
+issues, from the loop table and the BTB as they are at the start of that
+cycle. A redirect in a cycle in which the rule held a packet acts as in the
+base with no issue in that cycle, so N does not count the held packet. A
+flush, or a redirect that restarts C, discards it with its blocks.
+
+The redirect bound of the pipeline section also needs two credits in hand in
+the issue cycle when the target packet holds a loop-end branch.
+
+What the dispatcher sees
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let O(s) be the packets sent up to and including cycle s, less the credits
+returned up to and including cycle s-2. The ECO revision keeps:
+
+* O(s) at 3 or less in every cycle, because the count at the start of cycle s
+  is 3 less the packets sent before s plus the credits returned up to s-2,
+  and a packet is sent only on a non-zero count,
+* O(s) at 2 or less in every cycle that sends a packet with
+  ``dsp_loop_end``, because that packet issued with two credits in hand and
+  every packet sent between its issue and its own send was queued ahead of it.
+
+The next stepping's three-entry skid buffer relies on both: the first is its
+depth, and the second leaves one entry free behind every loop-end packet. The
+base revision keeps only O(s) at 5 or less (four credits, each spent one cycle
+earlier) and gives loop-end packets no free entry.
+
+The pairings therefore behave as follows:
+
+* Base revision with the next stepping: the skid buffer overflows by up to two
+  packets when the dispatcher stalls, and loop-end packets arrive with no free
+  entry. Packets are lost, so this pairing must not be built.
+* ECO revision with the current stepping: nothing is lost, because at most
+  three of the four entries are ever in use. The rates are those of the ECO
+  revision below.
+
+Registers
+~~~~~~~~~
+
+``STATUS[14:12]`` reads the credit count (0 to 3) and ``STATUS[11:8]`` the
+credits in hand, both at the start of the cycle in which the access is made,
+so a credit in the return register shows in neither. ``CREDIT_STALLS`` counts,
+as in the base, cycles with a queued packet and a credit count of zero. A cycle
+in which only the two-credit rule holds a packet is not a credit stall.
+
+Rates
+~~~~~
+
+A credit spent in cycle t comes back when the dispatcher returns it, d cycles
+after its packet reached it (d is 1 or more), and can be spent again in cycle
+t + d + 2. Three credits therefore carry at most 3/(d+2) packets a cycle,
+against 4/(d+1) in the base. The aligner caps both at one.
+
+=== ============================ ============================
+d   base, packets per kcycle     ECO, packets per kcycle
+=== ============================ ============================
+1   1000                         1000
+2   1000                         750
+3   1000                         600
+4   800                          500
+7   500                          333
+=== ============================ ============================
+
+With d = 1 the ECO revision still issues one packet a cycle on straight-line
+code within the burst bound of the rate section, so the straight-line window
+keeps its 990 packets/kcycle. No credit is to spare: each one is spent again
+in the cycle in which it comes back, and any later return lowers the rate by
+the table.
+
+A packet holding a loop-end branch costs cycles. At one packet a cycle with
+d = 1, every cycle starts with a credit count of 1 and one packet queued (the
+one sent in that cycle), so no credit is in hand. A loop-end packet that is
+ready in cycle t waits. In t the queued packet is sent. In t+1 the count is 1
+and the queue is empty. In t+2 the count is 2, and the loop-end packet issues.
+Each loop-end packet therefore costs two cycles over one packet a cycle, and
+one that follows b idle cycles of the aligner costs at most max(0, 2 - b).
+At d = 1 no more than one packet is queued at the start of a cycle and the
+count is never zero, so two cycles is the most that any loop-end packet
+costs.
+
+* A loop of n packets that runs at one packet a cycle in the base takes n + 2
+  cycles an iteration. The shortest loop, the loop-end packet and its four
+  delay slots, runs at 5/7 of a packet a cycle, 714 packets/kcycle.
+* For a mix that sends a share f of loop-end packets and runs at R
+  packets/kcycle in the base, the ECO revision runs at no less than
+  1000 / (1000/R + 2f) packets/kcycle at d = 1. Bubbles ahead of loop-end
+  packets (misses, redirects, partly used target blocks) take up part of the
+  cost, so mixes that run well below one packet a cycle lose less.
+
+The testbench's workload run measures the straight-line window, the loops,
+the five-packet loop and the random mix on the ECO revision and prints them as
+figures.
