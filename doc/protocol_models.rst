@@ -15,7 +15,8 @@ CI:
    make -f models/model.mk model-as-written  # each fix off, expects a counterexample
 
 Outputs and logs go to ``build/model/``. The verifier is compiled with
-``cc -O2 -mcx16`` and runs on four threads.
+``cc -O2 -mcx16`` and runs on four threads unless ``MODEL_THREADS`` says
+otherwise.
 
 Link model
 ----------
@@ -25,10 +26,27 @@ the start of the cycle, the credit count, the aligner's delay count, its
 pending target and its stopped and idle states, the dispatcher's skid
 buffer, and a core that resolves every packet it receives. Fetch is reduced
 to one choice per cycle: the next packet is available or not, and it may
-be an error packet, be predicted taken or hold a loop end. Both dispatcher
-steppings are start states of one run: 4 credits, and 3 credits with the
-rule that a loop-end packet issues only while at least two credits are in
-hand.
+be an error packet, be predicted taken or hold a loop end.
+
+Each run checks one pairing of a unit revision with a dispatcher stepping,
+set by the constants ``ECO_UNIT`` and ``NEXT_DISPATCHER``:
+
+================================ ============== ======================
+run                              unit           dispatcher
+================================ ============== ======================
+``fetch_link``                   base           current stepping
+``fetch_link_eco``               ECO            next stepping
+``fetch_link_eco_current``       ECO            current stepping
+``fetch_link_base_next``         base           next stepping, must fail
+================================ ============== ======================
+
+The ECO unit starts with 3 credits, holds a returned credit in a return
+register for a cycle before it counts, and issues a loop-end packet only
+while two or more credits are in hand. The current stepping has four skid
+entries and takes a packet into an entry as soon as its credit has gone
+back. The next stepping has three entries and reuses one only from the
+second cycle after its credit went back, so at each packet it counts the
+packets held plus a credit returned in the cycle before.
 
 Program addresses are reduced to segments, runs of straight-line packets.
 Every redirect target and every predicted target starts a segment that no
@@ -46,11 +64,12 @@ The core checks, at every packet it receives:
 * ids rise by one between discards, and never repeat,
 * no packet reaches a full skid buffer, and no credit is returned above the
   start count,
+* with the next stepping, a loop-end packet leaves at least one entry free,
 * packets sent in the cycle of a redirect or earlier may be squashed by id,
   and every later packet must be on the path.
 
-Invariants hold the credit count within its start and equal to the start
-less the skid-buffer count. A liveness property asks that packets can always
+Invariants hold the credit count within its start, and equal to the start
+less the packets held by the dispatcher and a credit in the return register. A liveness property asks that packets can always
 flow again once the core stops sending flushes of its own, so that a flush
 cannot hide a hang.
 
@@ -96,6 +115,13 @@ Where the specification leaves a cycle open, the models take these readings:
   the port is free.
 * The aligner holds a loop-end packet stopped by the credit rule; it is not
   overtaken. "Two credits in hand" means two or more.
+* "A credit returned in cycle t can be spent in cycle t+2" is read at the
+  dispatcher as an entry that takes a packet again only from cycle t+2. This
+  is the limit the next stepping is checked against, and the reason the base
+  revision overflows it.
+* The free entry behind a loop-end packet is what the two-credit rule buys
+  the next stepping, so the model asserts it at the dispatcher rather than
+  the rule at the aligner.
 * The core redirects only for packets received in earlier cycles. An error
   packet in a delay slot is taken as an exception there, so the delay slots
   after it are not owed.
@@ -103,17 +129,22 @@ Where the specification leaves a cycle open, the models take these readings:
 Results
 -------
 
-============================ ====== ======= ========= =======
-model                        sets   lines   states    time
-============================ ====== ======= ========= =======
-fetch_link (both steppings)  n/a    n/a     525,510   120 s
-refill                       1      3       58,550    2 s
-refill, two sets             2      4       338,060   16 s
-refill, three blocks         1      3       73,028    3 s
-============================ ====== ======= ========= =======
+============================== ====== ======= ========= =======
+model                          sets   lines   states    time
+============================== ====== ======= ========= =======
+fetch_link                     n/a    n/a     473,793   126 s
+fetch_link_eco                 n/a    n/a     101,055   23 s
+fetch_link_eco_current         n/a    n/a     101,055   22 s
+refill                         1      3       58,550    3 s
+refill, two sets               2      4       338,060   21 s
+refill, three blocks           1      3       73,028    3 s
+============================== ====== ======= ========= =======
 
-Times are for four threads. Each fix below, turned off alone, gives the
-counterexample named, and each has a directed test in ``tests/cases/``.
+The times are from ``make model MODEL_THREADS=2``. Before the pairings were split, one run of ``fetch_link`` held both
+steppings, without the return register, in 525,510 states.
+
+Each fix below, turned off alone, gives the counterexample named, and each
+has a directed test in ``tests/cases/``.
 
 ============================ ============================== ===================================
 fix constant                 counterexample                 test
@@ -124,7 +155,16 @@ PREFETCH_SKIPS_DEMAND_LINE   line requested twice           refill_prefetch_duri
 WAITER_KEEPS_HELD_LINE       deadlock                       refill_held_line_lost.txt
 ONE_INSTALL_PER_CYCLE        two installs in one cycle      refill_two_installs.txt
 NEWER_DEMAND_REPLACES        second demand request pending  refill_second_demand_request.txt
+LATE_RETURN (ECO)            skid buffer overflow           link_credit_spent_early.txt
+LOOP_END_RULE (ECO)          loop-end packet with no free   link_loop_end_without_free_entry.txt
+                             entry behind it
 ============================ ============================== ===================================
+
+``model-as-written`` also runs two variants that must fail. The base
+revision on the next stepping gives "loop-end packet with no free entry
+behind it" (``link_base_on_next_stepping.txt``), and an ECO rule that asks
+for four credits in hand, more than the unit can have, gives a deadlock,
+which shows that the liveness check reaches the rule.
 
 Findings
 --------
@@ -163,6 +203,18 @@ request still waits for the demand ID (its block discarded by a redirect).
 The specification does not say whether requests queue. The model lets the
 newer replace the older.
 
+Credit spent early. A unit that counts a returned credit at the end of its
+return cycle sends a fourth packet into the next stepping's three entries
+one cycle after the first credit comes back. The ECO revision counts it a
+cycle later.
+
+Loop-end packet into the last entry. Without the two-credit rule, two
+packets and then a loop-end packet sent back to back fill the next
+stepping's three entries. The rule holds the loop-end packet until two
+credits are in hand, which leaves an entry free behind it. The base
+revision has neither, which is why the specification pairs only the ECO
+revision with the next stepping.
+
 What the models leave out
 -------------------------
 
@@ -171,7 +223,11 @@ What the models leave out
   discards every block on a redirect, so a redirect that keeps delay-slot
   blocks while a miss is outstanding is not covered.
 * The aligner's packet walk, the BTB and loop-table contents (predictions
-  are free choices), the sweep, ``rst_n`` and the register port.
+  are free choices), the sweep, ``rst_n`` and the register port, so the
+  return register's reset and ``STATUS`` are left to the testbench.
+* Dispatchers that return credits in any pattern other than one credit for
+  a packet held: the model's dispatcher returns at most one credit a cycle,
+  as the port allows, at any time after the packet arrived.
 * Unrequested flushes while a branch redirect is pending, and predictions on
   packets in an architectural delay slot, which the program rules exclude.
 * ``CTRL.prefetch_en`` low, and refill at more than four lines or three

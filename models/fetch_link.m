@@ -11,6 +11,18 @@ const
   -- keeps the queued delay slots of its branch as for d of 4 or more.
   STOPPED_KEEPS_DELAY_SLOTS: 1;
 
+  -- PAIRING
+  -- ECO_UNIT 1 is the ECO revision (3 credits), NEXT_DISPATCHER 1 the next
+  -- stepping (three-entry skid buffer). model.mk builds each pairing.
+  ECO_UNIT: 0;
+  NEXT_DISPATCHER: 0;
+
+  -- ECO revision: a returned credit is spent from the second cycle after it,
+  -- and a loop-end packet issues only with two credits in hand
+  LATE_RETURN: 1;
+  LOOP_END_RULE: 1;
+  LOOP_END_CREDITS: 2;
+
 type
   segment_t: scalarset(SEGMENTS);   -- a run of straight-line packets
   age_t: 0..AGE_LIMIT;               -- packets aligned after this one
@@ -34,10 +46,9 @@ type
   end;
 
 var
-  next_stepping: boolean;            -- 3 credits and the loop-end rule
-
   -- UNIT
   credits: credit_t;
+  returning: boolean;                -- return register of the ECO revision
   queue: array[queue_index_t] of packet_t;
   queued: queue_count_t;
   position: segment_t;
@@ -54,7 +65,8 @@ var
   path_lost: boolean;                -- past a misprediction or an error packet
 
   -- DISPATCHER
-  held: credit_t;
+  held: credit_t;                    -- received, credit not yet returned
+  returned_last: boolean;            -- a credit returned in the cycle before
   last_age: age_t;
   sent: boolean;
 
@@ -74,7 +86,16 @@ var
 -- PROCEDURES
 function credit_start(): credit_t;
 begin
-  if next_stepping then
+  if ECO_UNIT = 1 then
+    return 3;
+  else
+    return 4;
+  endif;
+end;
+
+function skid_depth(): credit_t;
+begin
+  if NEXT_DISPATCHER = 1 then
     return 3;
   else
     return 4;
@@ -168,11 +189,14 @@ end;
 
 
 -- START
-ruleset stepping: boolean do
 startstate "reset"
 begin
-  next_stepping := stepping;
   credits := credit_start();
+  if ECO_UNIT = 1 & LATE_RETURN = 1 then
+    returning := false;
+  else
+    undefine returning;
+  endif;
   for i: queue_index_t do clear_entry(i); endfor;
   queued := 0;
   undefine position;
@@ -189,6 +213,11 @@ begin
   path_lost := false;
 
   held := 0;
+  if NEXT_DISPATCHER = 1 then
+    returned_last := false;
+  else
+    undefine returned_last;
+  endif;
   undefine last_age;
   sent := false;
 
@@ -202,7 +231,6 @@ begin
   undefine redirect_target;
   undefine reserved;
   quiet := false;
-end;
 end;
 
 
@@ -228,6 +256,7 @@ rule "cycle"
 ==>
 var
   credits_in_hand: -QUEUE_DEPTH..4;
+  occupancy: 0..6;
   send: boolean;
   issue: boolean;
   packet: packet_t;
@@ -244,7 +273,7 @@ begin
   credits_in_hand := credits - queued;
   send := queued > 0 & credits > 0;
   issue := available & !idle & !stopped & queued < QUEUE_DEPTH;
-  if next_stepping & loop_end & credits_in_hand < 2 then
+  if ECO_UNIT = 1 & LOOP_END_RULE = 1 & loop_end & credits_in_hand < LOOP_END_CREDITS then
     loop_end_waits := issue;
     issue := false;
   elsif issue then
@@ -344,9 +373,18 @@ begin
   endif;
 
   -- dispatcher receives
+  -- The next stepping reuses an entry only from the second cycle after its
+  -- credit went back, so a credit returned in the cycle before still counts.
   sent := send;
   if send then
-    assert held < credit_start() "skid buffer overflow";
+    occupancy := held + 1;
+    if NEXT_DISPATCHER = 1 then
+      if returned_last then occupancy := occupancy + 1; endif;
+      if packet.loop_end then
+        assert occupancy < skid_depth() "loop-end packet with no free entry behind it";
+      endif;
+    endif;
+    assert occupancy <= skid_depth() "skid buffer overflow";
     held := held + 1;
     if isundefined(last_age) then
     elsif !packet.after_gap then
@@ -473,10 +511,23 @@ begin
   endif;
 
   -- credit return
+  if isundefined(returning) then
+    if credit then
+      assert credits < credit_start() "credit above its start";
+      credits := credits + 1;
+    endif;
+  else
+    if returning then
+      assert credits < credit_start() "credit above its start";
+      credits := credits + 1;
+    endif;
+    returning := credit;
+  endif;
   if credit then
-    assert credits < credit_start() "credit above its start";
-    credits := credits + 1;
     held := held - 1;
+  endif;
+  if NEXT_DISPATCHER = 1 then
+    returned_last := credit;
   endif;
 
   undefine reserved;
@@ -499,7 +550,7 @@ invariant "credits in range"
   credits <= credit_start();
 
 invariant "credits match the dispatcher"
-  credits + held = credit_start();
+  credits + held + (isundefined(returning) ? 0 : (returning ? 1 : 0)) = credit_start();
 
 invariant "queue within depth"
   queued <= QUEUE_DEPTH;

@@ -8,13 +8,18 @@ MODEL_THREADS ?= 4
 RUMUR ?= rumur
 CC ?= cc
 
-MODELS := fetch_link refill refill_two_sets refill_three_blocks
+MODELS := fetch_link fetch_link_eco fetch_link_eco_current refill refill_two_sets refill_three_blocks
 MODEL_FIXES := fetch_link:STOPPED_KEEPS_DELAY_SLOTS \
+               fetch_link_eco:LATE_RETURN \
+               fetch_link_eco:LOOP_END_RULE \
                refill:PREFETCH_SKIPS_DEMAND_LINE \
                refill:WAITER_KEEPS_HELD_LINE \
                refill:ONE_INSTALL_PER_CYCLE \
                refill:NEWER_DEMAND_REPLACES \
                refill:MISS_SEES_AR_LOAD
+# variants that must give a counterexample: the base on the next stepping, and a rule
+# that asks for more credits in hand than the ECO revision has
+MODEL_FAILING := fetch_link_base_next fetch_link_eco_four_in_hand
 
 .PHONY: model model-as-written
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
@@ -25,6 +30,22 @@ model: $(MODELS:%=$(MODEL_BUILD)/%.pass)
 $(MODEL_BUILD)/fetch_link.m: $(MODEL_DIR)/fetch_link.m
 	mkdir -p $(MODEL_BUILD)
 	cp $< $@
+
+# the ECO revision with each stepping, and the base with the next
+$(MODEL_BUILD)/fetch_link_eco.m: $(MODEL_DIR)/fetch_link.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  ECO_UNIT: 0;/  ECO_UNIT: 1;/' -e 's/^  NEXT_DISPATCHER: 0;/  NEXT_DISPATCHER: 1;/' $< > $@
+
+$(MODEL_BUILD)/fetch_link_eco_current.m: $(MODEL_DIR)/fetch_link.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  ECO_UNIT: 0;/  ECO_UNIT: 1;/' $< > $@
+
+$(MODEL_BUILD)/fetch_link_base_next.m: $(MODEL_DIR)/fetch_link.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  NEXT_DISPATCHER: 0;/  NEXT_DISPATCHER: 1;/' $< > $@
+
+$(MODEL_BUILD)/fetch_link_eco_four_in_hand.m: $(MODEL_BUILD)/fetch_link_eco.m
+	sed -e 's/^  LOOP_END_CREDITS: 2;/  LOOP_END_CREDITS: 4;/' $< > $@
 
 $(MODEL_BUILD)/refill.m: $(MODEL_DIR)/refill.m
 	mkdir -p $(MODEL_BUILD)
@@ -54,13 +75,12 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.bin
 	grep 'states,\|^time' $(MODEL_BUILD)/$*.log
 	touch $@
 
-# Each fix turned off alone must give a counterexample.
-model-as-written:
-	mkdir -p $(MODEL_BUILD)
+# Each fix turned off alone, and each failing variant, must give a counterexample.
+model-as-written: $(MODELS:%=$(MODEL_BUILD)/%.m) $(MODEL_FAILING:%=$(MODEL_BUILD)/%.m)
 	status=0; \
-	for pair in $(MODEL_FIXES); do \
-	  model=$${pair%%:*}; fix=$${pair#*:}; name=$$model.no_$$fix; \
-	  sed "s/^  $$fix: 1;/  $$fix: 0;/" $(MODEL_DIR)/$$model.m > $(MODEL_BUILD)/$$name.m; \
+	for pair in $(MODEL_FIXES) $(MODEL_FAILING:%=%:); do \
+	  model=$${pair%%:*}; fix=$${pair#*:}; name=$$model$${fix:+.no_$$fix}; \
+	  [ -z "$$fix" ] || sed "s/^  $$fix: 1;/  $$fix: 0;/" $(MODEL_BUILD)/$$model.m > $(MODEL_BUILD)/$$name.m; \
 	  $(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m && \
 	  $(CC) -O2 -mcx16 -o $(MODEL_BUILD)/$$name.bin $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
 	  if $(MODEL_BUILD)/$$name.bin > $(MODEL_BUILD)/$$name.log 2>&1; then \
