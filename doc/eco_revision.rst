@@ -49,6 +49,9 @@ base does, and adds these checks:
   two-credit rule.
 * The workload run prints the five-packet loop's rate and fails outside 704
   to 724 packets/kcycle (714 derived).
+* Every run prints the cycles in which the rule held a loop-end packet and
+  how many of them took a redirect. On the ten runs these are 584 to 4,034
+  cycles, with a redirect in 0 (``workload``) to 34 of them.
 
 Targets:
 

@@ -109,7 +109,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
        credits_out++;
        case (credit_mode)
          CREDIT_AT_ONCE: due = cycle + 1;
-@@ -1054,6 +1054,23 @@
+@@ -1054,6 +1054,24 @@
      if (credit_driven) credits_out--;
    endtask
  
@@ -119,6 +119,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +  int     skid_packets = 0;
 +  bit     credit_before = 0;
 +  longint rule_holds = 0;
++  longint rule_hold_redirects = 0;
 +
 +  task automatic check_skid();
 +    skid_packets += int'(dut_dsp_valid);
@@ -133,7 +134,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    // AXI4 SLAVE
    bit     axi_busy [2];
    int     axi_line [2];
-@@ -1160,7 +1177,8 @@
+@@ -1160,7 +1178,8 @@
      logic [4:0] id;
  
      port_free_history[int'((cycle - 1) % HISTORY)] = model.probe_port_free;
@@ -143,7 +144,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      if (model.probe_redirect_kind != 0) begin
        bound_active = 1;
        bound_cycle = cycle - 1;
-@@ -1237,7 +1255,11 @@
+@@ -1237,7 +1256,11 @@
          credit_probe_state = 2;
        end
        2: begin
@@ -156,7 +157,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
          credit_probe_checked++;
          credit_probe_state = 0;
        end
-@@ -1252,6 +1274,8 @@
+@@ -1252,6 +1275,8 @@
        release_edges = 0;
        reset_core();
        credit_driven = 0;
@@ -165,18 +166,19 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
        dsp_credit <= 0;
        rdr_valid <= 0;
        upd_valid <= 0;
-@@ -1267,6 +1291,10 @@
+@@ -1267,6 +1292,11 @@
        check_bound();
        check_credit_probe();
        dispatcher_arrival();
 +      check_skid();
 +      if (model.probe_loop_end_held) rule_holds++;
++      if (model.probe_loop_end_held && model.probe_redirect_kind != 0) rule_hold_redirects++;
 +      if (model.probe_loop_end_issued && model.probe_in_hand < 2)
 +        report_rule("two_credits", $sformatf("loop-end packet queued with %0d credits in hand", model.probe_in_hand));
        if (model_dsp_valid) core_receive();
        drive_core();
        axi_slave();
-@@ -1520,14 +1548,14 @@
+@@ -1520,14 +1550,14 @@
        credit_mode = CREDIT_DELAYED;
        credit_delay = delays[index];
        measure_phase(startup_decoy, 60, 200, rate);
@@ -193,7 +195,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      credit_mode = CREDIT_MANUAL;
      for (int index = 0; index < 3; index++) begin
        wait_cycles(30);
-@@ -1539,7 +1567,7 @@
+@@ -1539,7 +1569,7 @@
      credit_return.delete();
      for (int index = 0; index < credits_out; index++) credit_return.push_back(cycle + 1 + index);
      wait_packets(50);
@@ -202,7 +204,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    endtask
  
    // REFILL CASES
-@@ -1935,6 +1963,7 @@
+@@ -1935,6 +1965,7 @@
    // MAIN
    longint loop_figure = 0;
    longint mix_figure = 0;
@@ -210,7 +212,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
  
    // Waits, for a little while at most, until credits are out and reads are
    // outstanding, so that a reset finds both.
-@@ -2086,6 +2115,10 @@
+@@ -2086,6 +2117,10 @@
          $display("FIGURE loop_packets_per_kcycle %0d", loop_figure);
          measure_phase(entry_mix, 300, 3000, mix_figure);
          $display("FIGURE mix_packets_per_kcycle %0d", mix_figure);
@@ -221,11 +223,12 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
        end
        "reset": run_reset();
        default: run_phases();
-@@ -2101,6 +2134,7 @@
+@@ -2101,6 +2136,8 @@
      $display("ifu_tb: bound checked on %0d redirects (%0d with delay slots), worst %0d cycles; %0d left out",
               bound_checked, bound_checked_early, bound_worst, bound_left_out);
      $display("ifu_tb: %0d fall-through addresses from dsp_length", fallthrough_from_length);
-+    $display("ifu_tb: the two-credit rule held a loop-end packet in %0d cycles", rule_holds);
++    $display("ifu_tb: the two-credit rule held a loop-end packet in %0d cycles, %0d of them with a redirect",
++             rule_holds, rule_hold_redirects);
      foreach (rule_misses[rule]) begin
        $display("ifu_tb: %0d times against the rule %s", rule_misses[rule], rule);
        error_count++;
