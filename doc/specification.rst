@@ -635,6 +635,10 @@ The pairings therefore behave as follows:
   three of the four entries are ever in use. The rates are those of the ECO
   revision below.
 
+The link model of the protocol models document checks both revisions with
+their own stepping and the ECO revision with the current one, and finds the
+base revision's faults with the next.
+
 Registers
 ~~~~~~~~~
 
@@ -690,4 +694,5 @@ costs.
 
 The testbench's workload run measures the straight-line window, the loops,
 the five-packet loop and the random mix on the ECO revision and prints them as
-figures.
+figures, and holds the five-packet loop to 714 packets/kcycle. The ECO
+revision notes give the figures beside those of the base.
