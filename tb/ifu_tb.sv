@@ -1815,6 +1815,55 @@ module ifu_tb;
     if (!matched) report_error($sformatf("directed: redirect to a stopped unit, case %0d", index));
   endtask
 
+  // LONG TRIPS IN EVERY ENTRY
+  // One loop for each loop-table entry, each of a fixed trip count above 255,
+  // run one after another. The first pass teaches the trip counts and the
+  // second must predict every final iteration, so that every entry's
+  // speculative count passes 255.
+  localparam int TRIP_LOOPS = 32;
+  localparam int TRIP_LOW = 257;
+  localparam int TRIP_HIGH = 280;
+  int     trips_entry;
+
+  function automatic int build_trips(input int base);
+    int entry, pc;
+    cursor = base;
+    entry = cursor;
+    for (int index = 0; index < TRIP_LOOPS; index++) begin
+      straight(1);
+      pc = loop_block(1, TRIP_LOW, TRIP_HIGH);
+    end
+    straight(2);
+    pc = branch(entry, 100);
+    return entry;
+  endfunction
+
+  task automatic run_trips();
+    int highest [TRIP_LOOPS];
+    int counted;
+    longint wrong_before;
+    foreach (highest[entry]) highest[entry] = 0;
+    wrong_before = -1;
+    watch_pc = trips_entry;
+    startup_target = trips_entry;
+    power_on();
+
+    while (watch_count < 3) begin
+      @(negedge clk);
+      if (watch_count == 2 && wrong_before < 0) wrong_before = predictions_wrong;
+      foreach (highest[entry])
+        if (model.loop_speculative[entry] > highest[entry]) highest[entry] = model.loop_speculative[entry];
+    end
+    watch_pc = -1;
+
+    counted = 0;
+    foreach (highest[entry]) if (highest[entry] > 255) counted++;
+    $display("DIRECTED trips of %0d to %0d: %0d of %0d loop-table entries counted past 255, %0d wrong predictions in the second pass",
+             TRIP_LOW, TRIP_HIGH, counted, TRIP_LOOPS, predictions_wrong - wrong_before);
+    if (counted != TRIP_LOOPS) report_error($sformatf("trips: %0d loop-table entries counted past 255", counted));
+    if (predictions_wrong != wrong_before) report_error("trips: a known trip count was mispredicted");
+  endtask
+
   // TEST SETUP
   int entry_rate, entry_loops, entry_mix, entry_small, entry_extra;
 
@@ -1880,6 +1929,14 @@ module ifu_tb;
         error_percent = 2;
         axi_latency_max = 20;
       end
+      "trips": begin
+        max_cycles = 200000;
+        loop_change_percent = 0;
+        early_percent = 100;
+        axi_latency_min = 2;
+        axi_latency_max = 6;
+        arready_percent = 100;
+      end
       "reset": begin
         max_cycles = 120000;
         credit_mode = CREDIT_RANDOM;
@@ -1929,6 +1986,7 @@ module ifu_tb;
       void'(branch(long_loop_entry, 100));
       build_switch(32'h0009_0000);
     end
+    if (test_name == "trips") trips_entry = build_trips(32'h000a_0000);
     startup_decoy = entry_small;
   endtask
 
@@ -2088,6 +2146,7 @@ module ifu_tb;
         $display("FIGURE mix_packets_per_kcycle %0d", mix_figure);
       end
       "reset": run_reset();
+      "trips": run_trips();
       default: run_phases();
     endcase
 
