@@ -44,6 +44,10 @@ release them without regard to either clock.
 * Each reset must be held for at least four cycles of ``pclk`` and four cycles
   of ``clk``, which is 160 ns at the functional clocks. This lets the ``pclk``
   side see a ``clk``-side reset and drop a pending request.
+* At power-up both resets must be asserted before either is released, each
+  for its minimum length. Asserting them together from power-on meets this.
+  Until each has been asserted once, the domain behind it is in an unknown
+  state.
 
 After ``rst_n`` is released the ``clk`` domain leaves reset at the second
 rising edge of ``clk``, then clears the tags and the target buffer in 256

@@ -469,6 +469,23 @@ Minimum reset length: each reset must be held for at least four cycles of
 see the ``clk`` side's reset through its synchronizer and drop a pending
 request, so that no handshake is left half done.
 
+Power-up: both resets must be asserted, each for its minimum length, before
+either is released for the first time. Until ``rst_n`` has been asserted once
+the ``clk`` domain is in an unknown state, and until ``preset_n`` has been
+asserted once so is the ``pclk`` half of the register port. Under this rule
+each side of the register-port handshake leaves its first reset while the
+other side is held in reset or has already been reset.
+
+Without the rule the ``clk`` side still starts clean when ``rst_n`` comes
+first. While it is asserted the ready flag and the acknowledge are low, so
+the ``pclk`` side, in whatever state it powered up, has dropped any request
+by the third rising edge of ``pclk`` and raises none until the ready flag has
+crossed after the release. The ``clk`` side therefore makes no access that the
+``pclk`` side did not launch. The ``pclk`` side's outputs stay unknown until
+``preset_n`` is asserted. When ``preset_n`` comes first, an access before the
+first ``rst_n`` may end with any data and error, and whatever it wrote is
+cleared by that reset.
+
 Register port
 -------------
 
