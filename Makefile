@@ -21,7 +21,7 @@ help:
 	@echo "make place           synthesis, floor plan, power grid and placement"
 	@echo "make equiv           placed netlist against the RTL"
 	@echo "make check-floorplan placed design against the floor-plan and scan targets"
-	@echo "make reset-xcheck    four-state reset simulation: no unknown control output after any reset"
+	@echo "make reset-xcheck    four-state reset simulation and the power-up proof of the register port"
 	@echo "make scan-shift      shift simulation through every scan chain of a netlist"
 	@echo "make clock-report    skew and insertion delay per clock, SRAM clk0 against the fetch buffer"
 	@echo "make signoff         the flow to GDS and the whole sign-off run"

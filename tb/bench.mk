@@ -80,17 +80,22 @@ bench-four-state: $(SRAM_MODEL)
 	$(call bench_runs,$(call four_state_sim,$(BENCH_TOP),$(BENCH_DEFINES) $(DESIGN_FILES) $(BENCH_FILES)),$(BENCH_BUILD)/four_state/logs)
 
 # RESETS FROM AN UNKNOWN STATE
-# Both resets at minimum length in four orders, with every register unknown at the start. The self test
-# ties one reset port high in a copy of the RTL, for the refill unit and for the pclk side of the register
-# port, and expects the output behind it to be reported unknown.
+# Both resets at minimum length in the three power-up orders that the specification allows, with every
+# register unknown at the start. A power-up with rst_n alone first (order apart) leaves the pclk side's
+# request unknown in four states, so that case is proved instead, over the register port from any start
+# state. The self test ties one reset port high in a copy of the RTL, for the refill unit and for the pclk
+# side of the register port, and expects the output behind it to be reported unknown. It also expects
+# order apart to be reported, and the proof to fail on a copy whose pclk side keeps its request.
 RESET_XCHECK_DIR   := $(BENCH_BUILD)/reset_xcheck
 RESET_XCHECK_FAULT := $(BENCH_BUILD)/reset_fault
 RESET_FAULTS       := u_refill:rst_n:axi_arvalid u_apb:rst_pclk_n:apb_pready
+POWERUP_PROOF_DIR  := $(BENCH_BUILD)/powerup_proof
 reset_xcheck_sim = $(call four_state_sim,reset_xcheck_tb,$(BENCH_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) $(1) \
   tb/reset_xcheck_tb.sv)
 
 reset-xcheck: $(SRAM_MODEL)
 	RESET_SIM="$(call reset_xcheck_sim,$(RTL_FILES))" tb/reset_xcheck.sh $(RESET_XCHECK_DIR)/logs
+	tb/powerup_proof.sh rtl $(POWERUP_PROOF_DIR)
 
 reset-xcheck-selftest: $(SRAM_MODEL)
 	@passed=0; failed=0; \
@@ -107,5 +112,23 @@ reset-xcheck-selftest: $(SRAM_MODEL)
 	    echo "reset xcheck selftest: $$instance.$$port tied high failed without naming $$output"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	folder=$(RESET_XCHECK_FAULT)/apart; mkdir -p $$folder; \
+	if RESET_SIM="$(call reset_xcheck_sim,$(RTL_FILES))" RESET_ORDERS=apart \
+	    tb/reset_xcheck.sh $$folder/logs > $$folder/result.txt; then \
+	  echo "reset xcheck selftest: order apart passed the check"; failed=$$((failed + 1)); \
+	elif grep -q "^XCHECK u_apb.request_seen unknown" $$folder/logs/apart.log; then \
+	  echo "reset xcheck selftest: order apart, u_apb.request_seen reported unknown"; passed=$$((passed + 1)); \
+	else \
+	  echo "reset xcheck selftest: order apart failed without naming u_apb.request_seen"; failed=$$((failed + 1)); \
+	fi; \
+	folder=$(RESET_XCHECK_FAULT)/keep_request; \
+	tests/cases/keep_request.sh rtl $$folder/rtl || exit 1; \
+	if tb/powerup_proof.sh $$folder/rtl $$folder/proof > $$folder/result.txt; then \
+	  echo "reset xcheck selftest: power-up proof passed with the request kept"; failed=$$((failed + 1)); \
+	elif grep -q "returned FAIL for basecase" $$folder/result.txt; then \
+	  echo "reset xcheck selftest: power-up proof fails with the request kept, with a trace"; passed=$$((passed + 1)); \
+	else \
+	  echo "reset xcheck selftest: power-up proof ended without a trace with the request kept"; failed=$$((failed + 1)); \
+	fi; \
 	echo "reset xcheck selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -6,7 +6,7 @@ if [ $# -ne 1 ] || [ -z "${RESET_SIM:-}" ]; then
   exit 2
 fi
 log_dir=$1
-orders=${RESET_ORDERS:-together clk_first pclk_first apart}
+orders=${RESET_ORDERS:-together clk_first pclk_first}
 
 # RUNS
 # RESET_SIM compiles and runs the bench in four states, with the plusargs

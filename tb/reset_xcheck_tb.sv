@@ -141,6 +141,26 @@ module reset_xcheck_tb;
     end
   end
 
+  // HANDSHAKE FLAGS
+  // An unknown request from the other side reaches no output, because the
+  // register file's if takes its else arm on it in four states. The flags of
+  // each side are therefore held to known values from that side's release.
+  always @(negedge clk) begin
+    if (rst_releases > 0) begin
+      check_port("u_apb.request_seen", 256'(dut.u_apb.request_seen), 0);
+      check_port("u_apb.ready", 256'(dut.u_apb.ready), 0);
+      check_port("u_apb.ack", 256'(dut.u_apb.ack), 0);
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (preset_releases > 0) begin
+      check_port("u_apb.request", 256'(dut.u_apb.request), 1);
+      check_port("u_apb.ack_seen", 256'(dut.u_apb.ack_seen), 1);
+      check_port("u_apb.ready_seen", 256'(dut.u_apb.ready_seen), 1);
+    end
+  end
+
   // DISPATCHER, CORE AND MEMORY
   // Credits return in the next cycle, and a flush goes to a new line every
   // 96 cycles. Every read is answered after four cycles, every seventh with
@@ -280,6 +300,7 @@ module reset_xcheck_tb;
     case (order)
       "clk_first": staggered(1);
       "pclk_first": staggered(0);
+      // rst_n alone first, which the power-up rule excludes
       "apart": begin
         pulse(1, 0);
         settle(40);
