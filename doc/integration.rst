@@ -139,11 +139,43 @@ of met1 rails under the cell rows and met4 straps. The met4 straps and the
 macros' met4 rings connect up to met5 straps over the whole block, which are
 its supply pins and join the chip's met5 power.
 
-* The static IR drop of the block is held within 3% on each rail. This is the
-  block's share of the chip's budget, because the drops of the chip grid and
-  the block grid add.
-* The drop is computed with 4 mW for each SRAM macro (40 mW for the ten) and
-  the standard cells' power from the testbench workload.
+======= ====== ============== ========= ============================
+net     layer  width          pitch     straps (run w02)
+======= ====== ============== ========= ============================
+vccd1   met5   1.6 um         27.2 um   39
+vssd1   met5   1.6 um         27.2 um   40
+======= ====== ============== ========= ============================
+
+The straps run east to west across the whole core, 2,687 um long. The two
+nets alternate 13.6 um apart, with a ``vssd1`` strap outermost at the north
+and south core edges.
+
+The specification holds the static drop on each rail within 3% of the
+1.80 V supply (54 mV), counted from the chip's supply to the cells. The drops
+of the chip's grid and of the block's own grid add, so the 3% is shared
+between the two levels.
+
+Sign-off run w02 gave a worst drop of 0.605 mV (0.034%) on each rail at
+92.4 mW, with each net fed as an ideal supply over its met5 pin shapes, which
+are the straps over their whole length. Both figures are estimates, because
+the SRAM power rests on their typical-only view and 4 mW for each macro. The
+block's grid thus takes 0.034 of the 3 points, about 1% of the budget, and
+2.97% of the supply (53.4 mV) remains for the chip.
+
+For that figure to hold, the chip must provide:
+
+* A connection to every met5 strap of both nets. A strap left unconnected
+  still reaches the others through the met4 straps and macro rings, but its
+  cells then draw through the block grid and the drop is larger than w02's.
+* The supply along each strap's length. The kit has no metal above met5, so
+  the chip can only meet the straps at their ends on the east and west edges,
+  where each must continue into the chip's met5 or met4 ring. Fed from both
+  ends only, a strap adds its own drop, about 8 mV (0.44%) at its middle by
+  hand estimate: 47.9 ohms over its length (0.0285 ohm per square) and
+  1.3 mA per strap (51 mA over 39 straps), with uniform load, gives I R / 8. This is not in w02's
+  figure, and no run has fed the straps at their ends only. Counted against
+  the chip, it leaves about 2.5% for the chip's grid from its supply to the
+  strap ends.
 
 Scan
 ----
