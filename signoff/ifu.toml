@@ -90,6 +90,13 @@ what = "unread_input"
 names = ["axi_rlast", "axi_rresp[0]"]
 reason = "every read is a single beat, so RLAST carries nothing; RRESP[1] alone tells OKAY and EXOKAY from SLVERR and DECERR"
 
+# MUTANTS
+# The lost reset of u_refill.demand_request survives, and no test within the specification can tell it apart. At every
+# clk edge in reset the flag's next value is zero, because the AR register and the demand ID are held idle, and every
+# reset spans such edges, since the specification holds each reset for four clk cycles with clk running. Only a
+# scan-mode reset with no clk edge would show it. A [[mutants.keep]] entry would take the whole refill unit out of the
+# draw, so none is made.
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
