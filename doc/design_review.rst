@@ -238,3 +238,50 @@ Second round
        only when a lookup of it misses, so it can never sit in both ways.
      - ``miss`` checks the ways of each set; the refill protocol model checks
        that no line is installed twice.
+   * - R7
+     - minor
+     - Two mutants survived the sign-off's mutants check: bit 8 of one
+       loop-table entry's speculative count stuck at 0 where it is read, and
+       the lost reset of ``demand_request`` in the refill unit. Only one entry
+       ever counted past 255, and the lost reset showed only in the four-state
+       reset check.
+     - The ``trips`` run holds a loop of 257 to 280 iterations in each of the
+       32 entries and predicts every final iteration. The lost reset stays a
+       survivor with its reason in the sign-off configuration: at every
+       ``clk`` edge in reset the flag's next value is zero, and every reset
+       the specification allows spans such edges. A probe showed that only a
+       2 ns reset in scan mode with no ``clk`` edge tells it apart. A keep
+       entry would take the whole refill unit out of the draw.
+     - ``trips`` (32 of 32 entries past 255, no wrong prediction in its second
+       pass); the mutants check on commit ``16fbe43`` catches 29 of 30 and 20
+       of 20; ``make reset-xcheck`` sees the lost reset.
+   * - R8
+     - minor
+     - The four-state reset check passed order apart, in which ``rst_n`` is
+       released before ``preset_n`` has ever been asserted, only because the
+       register file's ``if`` takes its else arm on the unknown request read
+       from the ``pclk`` side. The specification did not say what each domain
+       does before the other's first reset.
+     - Power-up rule in the specification: both resets are asserted, each for
+       its minimum length, before either is released, and what holds without
+       the rule is stated. The check holds the handshake flags of both sides
+       to known values and runs the three orders the rule allows. The case
+       with ``rst_n`` alone first is proved over the register port from any
+       start state: the ``pclk`` side drops its request by the third ``pclk``
+       edge, and the ``clk`` side makes no access it did not launch.
+     - ``make reset-xcheck`` (3 of 3 orders and the proof pass); its self test
+       reports order apart and fails the proof on a copy that keeps its
+       request.
+   * - R9
+     - minor
+     - The IR figure of 0.03% was computed with every met5 strap of the block
+       fed over its whole length, which the integration notes did not
+       require, and they called the whole 3% the block's share although the
+       drops of the chip's grid and the block's add.
+     - The integration notes table the met5 straps, require the chip to join
+       every one, and share the 3%: the block takes 0.034 points (run w02,
+       estimate) and 2.97% remains for the chip. Straps fed at their two ends
+       only, as the kit allows, add about 0.44% by hand estimate, which comes
+       out of the chip's share.
+     - The IR check of sign-off run w02 (estimate). The end-fed straps are a
+       hand estimate, not run.
