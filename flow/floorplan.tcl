@@ -71,19 +71,24 @@ set tap [$db findMaster $tap_master]
 set tap_share [expr {[$tap getWidth] / double($dbu) / (2 * $tap_distance)}]
 
 # OUTLINE
+# The die, which is the outline that the parent receives, is the 2.5:1 rectangle. The core is the die less
+# its margins, so its height is (W + 2 * die_margin_x) / aspect - 2 * die_margin_y for a core width W.
 # Placeable area is the core less the macros with halos and the north corridors. The two rows block
 # 2 * blocked_width * blocked_height, and the corridors take the rest of the north row's width over the
-# same height. That leaves W * W / aspect - blocked_height * (W + blocked_width), a quadratic in the
-# core width W. The one gap of two halos (tag to bank 2) is part of the blocked width.
+# same height. That leaves W * core_height - blocked_height * (W + blocked_width), a quadratic in W.
+# The one gap of two halos (tag to bank 2) is part of the blocked width.
 set blocked_width [expr {5 * $macro_width + 8 * $halo}]
 set blocked_height [expr {$macro_height + $halo}]
 set placeable [expr {$cell_area / ($target_utilization - $tap_share)}]
 set quadratic_a [expr {1.0 / $aspect}]
-set quadratic_b [expr {-$blocked_height}]
+set quadratic_b [expr {2 * $die_margin_x / $aspect - 2 * $die_margin_y - $blocked_height}]
 set quadratic_c [expr {-$blocked_width * $blocked_height - $placeable}]
 set core_width [expr {(-$quadratic_b + sqrt($quadratic_b ** 2 - 4 * $quadratic_a * $quadratic_c)) / (2 * $quadratic_a)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+
+# Whole rows first, then the die width that gives the aspect, rounded to the site.
+set core_height [expr {round((($core_width + 2 * $die_margin_x) / $aspect - 2 * $die_margin_y) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $die_margin_y}]
+set core_width [expr {round(($aspect * $die_height - 2 * $die_margin_x) / $site_width) * $site_width}]
 set core_lx $die_margin_x
 set core_ly $die_margin_y
 set core_ux [expr {$core_lx + $core_width}]

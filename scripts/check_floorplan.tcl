@@ -6,6 +6,8 @@ set macros_per_row 5
 set north_corridors 3
 set flush_tolerance 2.72           ;# one row, so no short row fits
 set pin_tolerance 2.0              ;# pin centre to die edge
+set die_aspect 2.5
+set site_width 0.46                ;# the die's width may miss the aspect by one site
 set top_signal_layer met4
 set north_ports {^(dsp_|rdr_|upd_)}
 set south_ports {^(axi_|apb_|scan_)|^(clk|pclk|rst_n|preset_n)$}
@@ -319,6 +321,13 @@ if {$lowest eq "NULL" || $highest eq "NULL" || [$highest getRoutingLevel] == 0} 
   item [expr {[$highest getRoutingLevel] <= $top_level && [$lowest getRoutingLevel] <= [$highest getRoutingLevel]}] layers \
     "signal routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), at most $top_signal_layer"
 }
+
+# OUTLINE
+lassign $die die_left die_bottom die_right die_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+item [expr {abs($die_width - $die_aspect * $die_height) <= $site_width}] outline \
+  [format "die %.2f x %.2f um, %.4f:1 against %.1f:1" $die_width $die_height [expr {$die_width / $die_height}] $die_aspect]
 
 # MACROS
 set macros {}

@@ -64,7 +64,7 @@ case ${1:-} in
     good=$fixture/scan_fixture_gp.def
     layers=(MIN_ROUTING_LAYER=met1 MAX_ROUTING_LAYER=met4)
     run_case floorplan_good pass env FLOORPLAN_DEF=$good "${layers[@]}" "${openroad[@]}" scripts/check_floorplan.tcl
-    for entry in utilization:utilization die_margin:macro_halo halo_rows:macro_halo abutment:macro_halo flush:macro_flush \
+    for entry in utilization:utilization aspect:outline die_margin:macro_halo halo_rows:macro_halo abutment:macro_halo flush:macro_flush \
                  orientation:macro_orientation pin_side:pin_sides scan_enable:scan_cells chain_broken:chains \
                  chain_domain:chain_domains chain_end:chain_ends; do
       fault=${entry%%:*}

@@ -11,7 +11,7 @@ read_verilog $fixture/scan_fixture.v
 link_design scan_fixture
 
 # OUTLINE
-initialize_floorplan -die_area {0 0 2834 1150} -core_area {12 12 2822 1138} -site unithd
+initialize_floorplan -die_area {0 0 2875 1150} -core_area {12 12 2863 1138} -site unithd
 make_tracks
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -64,6 +64,10 @@ switch $::env(FAULT) {
     set margin [expr {round(5.44 * $dbu)}]
     $block setDieArea [odb::new_Rect [$die xMin] [expr {[$core yMin] - $margin}] [$die xMax] [expr {[$core yMax] + $margin}]]
   }
+  aspect {
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] - round(20 * $dbu)}] [$die yMax]]
+  }
   abutment {
     move [$block findInst u_tag] [expr {-10 * $dbu}] 0
   }
