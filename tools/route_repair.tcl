@@ -11,4 +11,6 @@ check_run -allow RCX-0572
 # Each round extracts, sizes and buffers, routes the changed nets again, and is taken back if it loses
 # slack or adds violations. Without -all_gains the rounds ended at -2.79 ns (RCX-0970), because setup was
 # too far from its target for new wires to pay; with it the same database reached -0.67 ns.
-repair_routed_timing -hold_margin 0.05 -all_gains -repair_args -skip_pin_swap
+# Antenna faults of the rounds are left to the route stage, which repairs them with diodes alone; the
+# rounds' own repair would add load gates.
+repair_routed_timing -hold_margin 0.05 -all_gains -skip_antennas -repair_args -skip_pin_swap

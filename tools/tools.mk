@@ -24,7 +24,7 @@ PNR_ALLOW := STA-9790,STA-1556,DRT-9890,LPN-0006
 
 # The tree builder spends skew on timing unless a limit bounds it. The limit leaves the SRAM clock pins
 # and the fetch-buffer flops room within their 0.3 ns.
-export CTS_ARGS := -max_skew 0.15
+export CTS_ARGS := -max_skew 0.15 -max_sink_slew 0.25
 # Repair on routed wires, sourced by flow/route.tcl after the detailed route.
 export POST_DETAIL_ROUTE_TCL := tools/route_repair.tcl
 
