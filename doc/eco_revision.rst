@@ -50,8 +50,9 @@ base does, and adds these checks:
 * The workload run prints the five-packet loop's rate and fails outside 704
   to 724 packets/kcycle (714 derived).
 * Every run prints the cycles in which the rule held a loop-end packet and
-  how many of them took a redirect. On the ten runs these are 584 to 4,034
-  cycles, with a redirect in 0 (``workload``) to 34 of them.
+  how many of them took a redirect. On the eleven runs these are 584 to
+  29,416 cycles, with a redirect in none (``workload`` and ``trips``) to 34
+  of them.
 
 Targets:
 
@@ -67,8 +68,8 @@ Targets:
 Results
 -------
 
-With the RTL patch at commit ``8af00e0``, ``make eco-bench`` passes all ten
-runs, and the workload run prints:
+With the RTL patch at commit ``8af00e0``, ``make eco-bench`` passes all
+eleven runs, ``trips`` included, and the workload run prints:
 
 ============================== ============== ==============
 figure, packets per kcycle     base           ECO revision
@@ -101,13 +102,13 @@ revision with a configuration that includes the limits and names
 ==================== ==============================================================
 check                result
 ==================== ==============================================================
-bench                14 of 14 items pass
+bench                15 of 15 items pass
 coverage             100% of 665 lines and of 301 branches
-mutants              28 of 30 caught, 20 of 20 in control logic
+mutants              29 of 30 caught, 20 of 20 in control logic
 ==================== ==============================================================
 
-The two survivors are those of the base: bit 8 of the loop table's stored
-speculative count, and the refill unit's ``demand_request`` without reset.
+The survivor is the base's own, the refill unit's ``demand_request``
+without reset, which the sign-off configuration explains.
 The draw holds no mutant in the ECO's lines, so we also changed those lines
 by hand in copies of the patched RTL and ran the patched testbench. Four
 credits after reset, the credit counted in its return cycle, the rule left

@@ -204,7 +204,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    endtask
  
    // REFILL CASES
-@@ -1935,6 +1965,7 @@
+@@ -1993,6 +2023,7 @@
    // MAIN
    longint loop_figure = 0;
    longint mix_figure = 0;
@@ -212,7 +212,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
  
    // Waits, for a little while at most, until credits are out and reads are
    // outstanding, so that a reset finds both.
-@@ -2086,6 +2117,10 @@
+@@ -2144,6 +2175,10 @@
          $display("FIGURE loop_packets_per_kcycle %0d", loop_figure);
          measure_phase(entry_mix, 300, 3000, mix_figure);
          $display("FIGURE mix_packets_per_kcycle %0d", mix_figure);
@@ -222,8 +222,8 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +          report_error($sformatf("workload: five-packet loop at %0d packets a kilocycle, expected 714", short_loop_figure));
        end
        "reset": run_reset();
-       default: run_phases();
-@@ -2101,6 +2136,8 @@
+       "trips": run_trips();
+@@ -2160,6 +2195,8 @@
      $display("ifu_tb: bound checked on %0d redirects (%0d with delay slots), worst %0d cycles; %0d left out",
               bound_checked, bound_checked_early, bound_worst, bound_left_out);
      $display("ifu_tb: %0d fall-through addresses from dsp_length", fallthrough_from_length);

@@ -41,7 +41,8 @@
       "+test=registers +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset +seed=6",
       "+test=mix +seed=7",
-      "+test=mix +seed=8"
+      "+test=mix +seed=8",
+      "+test=trips +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
