@@ -21,7 +21,8 @@ DFT_FIXTURE = $(DFT_DIR)/fixture/scan_fixture_cts.def
 DFT_FIXTURE_SOURCES = $(wildcard tests/cases/fixture_*.tcl) tests/cases/fixture.sdc \
   flow/scan_swap.tcl flow/scan_stitch.tcl
 
-.PHONY: check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clock-report clock-report-selftest
+.PHONY: check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clock-report clock-report-selftest \
+  channel-demand
 
 check-floorplan:
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) UTILIZATION_DEF=$(UTILIZATION_DEF) LEF_FILES="$(DFT_LEF_FILES)" \
@@ -31,6 +32,15 @@ check-floorplan:
 scan-shift:
 	SCAN_SIM="$(SCAN_SIM)" SCAN_SHIFT_DIR=$(DFT_DIR)/scan_shift \
 	  scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
+
+# Nets across each macro column's edge against the channel's horizontal tracks, by unit.
+DEMAND_DEF ?= $(DFT_LAYOUT_DIR)/4_place.def
+DEMAND_REPORT ?= $(DFT_LAYOUT_DIR)/reports/channel_demand.txt
+
+channel-demand:
+	DEMAND_DEF=$(DEMAND_DEF) DEMAND_REPORT=$(DEMAND_REPORT) LEF_FILES="$(DFT_LEF_FILES)" \
+	  $(DFT_OPENROAD) scripts/cut_demand.tcl
+	@cat $(DEMAND_REPORT)
 
 clock-report:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) LEF_FILES="$(DFT_LEF_FILES)" \

@@ -23,3 +23,6 @@ window-select copies,r08,route,-0.823,-119.258,0.052,n/a,0,424639
 restructured RTL,r09,route,0.243,0.000,0.042,n/a,0,419301
 second whole sign-off,w02,signoff,0.304,0.000,0.052,n/a,1,419301
 test-enable repair and o21ai_0 out,r10,route,-0.196,-8.199,0.056,n/a,n/a,n/a
+dispatcher lanes west and middle,r11,global route (failed),n/a,n/a,n/a,1613 nets over 1278 tracks,n/a,421139
+2.5:1 die and pin placer's choice,r12,route,0.020,0.000,0.032,0,0,419392
+pin groups by interface,r13,route,-0.074,-0.076,0.064,0,0,422782
