@@ -4,12 +4,12 @@ Aldeburgh-IFU floorplan notes
 The block is one flat level with ten sky130_sram_1kbyte_1rw1r_32x256_8
 macros (479.78 x 397.50 um each) in two rows of five along the long edges,
 and the standard cells in the channel between the rows and in the gaps
-between the macros. The outline is a 2.5:1 rectangle sized from the
-synthesized netlist. The scripts are ``flow/floorplan.tcl``,
-``flow/tapcell.tcl``, ``flow/pdn.tcl``, ``flow/place.tcl`` and
-``flow/spares.tcl``. The figures of the core size and the macro placement
-are from run r09 on the frozen RTL, and the later sections name their runs
-(see ``runs/``).
+between the macros. The die, which is the outline that the parent receives,
+is a 2.5:1 rectangle sized from the synthesized netlist. The scripts are
+``flow/floorplan.tcl``, ``flow/tapcell.tcl``, ``flow/pdn.tcl``,
+``flow/place.tcl`` and ``flow/spares.tcl``. The figures of the core size and
+the macro placement are from the floorplan of runs r13 and r14 on the frozen
+RTL, and the later sections name their runs (see ``runs/``).
 
 Core size
 ---------
@@ -26,28 +26,34 @@ repair. The placeable area is the core less the macros, their 10 um halos
 * With five macros a row, the gap between the tag column and bank 2 only two
   halos wide (see below), and a halo height of 407.5 um (macro plus halo), the
   blocked width of a row is 5 x 479.78 + 8 x 10 = 2478.9 um. The corridors
-  take the rest of the north row's width over the same height. For a core
-  width W the placeable area is then W^2 / 2.5 - 407.5 W - 2478.9 x 407.5,
-  which is solved for W.
-* W is rounded up to the 0.46 um site and the height to whole rows of
-  2.72 um.
+  take the rest of the north row's width over the same height.
+* The die adds 10.12 um on the short edges and 10.88 um on the long edges, so
+  that every halo lies inside the die. For a core width W the die is
+  (W + 20.24) um wide, so at 2.5:1 the core height is (W + 20.24) / 2.5 -
+  21.76 um. The placeable area is then W (W + 20.24) / 2.5 - 429.26 W -
+  2478.9 x 407.5, which is solved for W.
+* The height is rounded to whole rows of 2.72 um, and the die width that gives
+  2.5:1 to the nearest site of 0.46 um. The floorplan check holds the die's
+  aspect to within one site.
 
-============================================ ==============
-figure                                       r09, frozen RTL
-============================================ ==============
-standard cells, flops at scan size           347,367 um2
-placeable area needed (46% less taps)        783,114 um2
-core                                         2687.32 x 1074.40 um
-macros with halos                            2,020,303 um2
-north corridors                              84,931 um2
-placeable area built                         782,022 um2
-cells and taps before placement              46.2%
-cells and taps after global placement        53.6%
-============================================ ==============
+============================================ ==================== ====================
+figure                                       r09                  r13, frozen RTL
+============================================ ==================== ====================
+standard cells, flops at scan size           347,367 um2          347,367 um2
+placeable area needed (46% less taps)        783,114 um2          783,114 um2
+core                                         2687.32 x 1074.40 um 2706.64 x 1068.96 um
+die                                          2707.56 x 1096.16 um 2726.88 x 1090.72 um
+die aspect                                   2.470:1              2.500:1
+die area (goal 2,955,000 to 2,985,000 um2)   2,967,918 um2        2,974,263 um2
+macros with halos                            2,020,303 um2        2,020,303 um2
+north corridors                              84,931 um2           92,804 um2
+placeable area built                         782,022 um2          780,182 um2
+cells and taps before placement              46.2%                46.4%
+============================================ ==================== ====================
 
-The die adds 10.12 um on the short edges and 10.88 um on the long edges, so
-that every halo lies inside the die. The port-1 pins on the outer edges of the
-macros are tied off in that margin, and the pins sit on its outer edge.
+The core of r09 was set to 2.5:1, which left the die at 2.47:1. The
+port-1 pins on the outer edges of the macros are tied off in the die margin,
+and the pins sit on its outer edge.
 
 Macro placement
 ---------------
@@ -104,7 +110,7 @@ share one gap.
   and the tap step cuts the rows under it. No two macros come closer than two
   halos, which the floorplan script checks together with the core edges and
   the manufacturing grid.
-* The channel between the rows is 279.40 um (259.40 um between halos).
+* The channel between the rows is 273.96 um (253.96 um between halos).
 
 Corridors and gap mouths
 ------------------------
@@ -132,23 +138,45 @@ registers stand in the channel.
 Pins
 ----
 
+Pins are grouped by interface, and each group stands in the gap that faces
+the units using it.
+
 .. list-table::
    :header-rows: 1
 
    * - ports
      - edge
      - where
-   * - ``dsp_``, ``rdr_``, ``upd_``
+   * - ``dsp_slot_insn[255:64]`` (lanes 2 to 7)
      - north
-     - the three wide north gaps
-   * - ``axi_``, ``apb_``, ``scan_``, ``clk``, ``pclk``, ``rst_n``, ``preset_n``
+     - east gap, above the issue queue
+   * - the rest of ``dsp_``, ``rdr_``
+     - north
+     - middle gap, beside the fetch address mux
+   * - ``upd_``
+     - north
+     - west gap, beside the loop-exit table
+   * - ``apb_``, ``pclk``, ``preset_n``
      - south
-     - the three wide south gaps
+     - west gap, with the ``pclk`` half of the APB slave
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``, ``axi_rready``
+     - south
+     - middle gap, at the root of the clock and reset trees
+   * - the rest of ``axi_``, ``scan_in``, ``scan_out``
+     - south
+     - any south gap
 
 The short edges, the edge above and below every macro and the narrow gap carry
 no pins. Pins go on met2 and met4 at every track, which gives each gap about
-270 places for the 403 north and 260 south pins. Within those ranges the pin
-placer picks the places by wire length.
+300 places. Within those ranges the pin placer picks the places by wire
+length. ``axi_rready`` follows the reset, and in shift mode the reset
+synchronizer is bypassed, so the pin stands next to ``rst_n`` (r12 and r13
+missed its shift-mode output budget by 3.7 and 0.29 ns with the pin elsewhere).
+
+The plan follows the measured crossing demand of the channel, which is
+described in run record r11. The fetch buffer, aligner and issue queue stay
+together wherever they are placed, and every plan that put the dispatcher
+lanes in other gaps only moved the hottest cut, or failed global routing.
 
 Power grid
 ----------

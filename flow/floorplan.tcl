@@ -191,37 +191,65 @@ foreach left {0 1 3} {
 }
 
 # PINS
-# North: dispatcher, redirect and update, in the north gaps. South: AXI4, APB, clocks, resets and test,
-# in the south gaps. The short edges stay empty, and so does the edge above and below every macro.
-set north_pins {}
-set south_pins {}
+# Pins are grouped by interface, each group in the gap that faces the units using it. The fetch buffer,
+# aligner and issue queue stand together east of the middle of the channel, so six of the eight
+# dispatcher lanes leave by the east gap and the other two, with the packet fields and the redirect, by
+# the middle gap beside the fetch address mux. The target-buffer update takes the west gap beside the
+# loop-exit table. In the south the register port and its clock take the west gap, the core clock,
+# its reset, the scan enables and axi_rready (which follows the reset, unsynchronized in shift mode) the
+# middle gap, and AXI4 and the scan chains any gap, where the pin placer
+# puts each next to its logic. The short edges stay empty, and so does the edge above and below every
+# macro.
+set gap_range {}
+foreach {name left} {west 0 middle 1 east 3} {
+  dict set gap_range $name [list [expr {[lindex $column_x $left] + $macro_width}] [lindex $column_x [expr {$left + 1}]]]
+}
+set pin_plan {
+  {^dsp_slot_insn\[(6[4-9]|[7-9][0-9]|1[0-9][0-9]|2[0-4][0-9]|25[0-5])\]$} top east
+  {^(dsp_|rdr_)}                                                          top middle
+  {^upd_}                                                                 top west
+  {^(apb_|pclk$|preset_n$)}                                               bottom west
+  {^(clk|rst_n|scan_en|scan_mode|axi_rready)$}                            bottom middle
+  {^(axi_|scan_)}                                                         bottom any
+}
+set pin_groups {}
 foreach term [$block getBTerms] {
   set name [$term getName]
   if {[$term getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[regexp {^(dsp|rdr|upd)_} $name]} {
-    lappend north_pins $name
-  } elseif {[regexp {^(axi_|apb_|scan_|clk$|pclk$|rst_n$|preset_n$)} $name]} {
-    lappend south_pins $name
+  set group ""
+  foreach {pattern side gap} $pin_plan {
+    if {[regexp $pattern $name]} {
+      set group "$side $gap"
+      break
+    }
+  }
+  if {$group eq ""} {
+    error "floorplan: port $name has no place in the pin plan"
+  }
+  dict lappend pin_groups $group $name
+}
+dict for {group names} $pin_groups {
+  lassign $group side gap
+  if {$gap eq "any"} {
+    set_io_pin_constraint -pin_names $names -region $side:*
   } else {
-    error "floorplan: port $name has no side in the pin plan"
+    lassign [dict get $gap_range $gap] x_min x_max
+    set_io_pin_constraint -pin_names $names -region $side:$x_min-$x_max
   }
 }
-set pin_gaps {}
-foreach left {0 1 3} {
-  lappend pin_gaps [list [expr {[lindex $column_x $left] + $macro_width}] [lindex $column_x [expr {$left + 1}]]]
-}
+
+# Outside the three wide gaps both long edges are closed to pins.
 set die_width [expr {$core_ux + $die_margin_x}]
 set excluded {}
 set from 0.0
-foreach gap $pin_gaps {
-  lappend excluded -exclude top:$from-[lindex $gap 0] -exclude bottom:$from-[lindex $gap 0]
-  set from [lindex $gap 1]
+foreach gap {west middle east} {
+  lassign [dict get $gap_range $gap] x_min x_max
+  lappend excluded -exclude top:$from-$x_min -exclude bottom:$from-$x_min
+  set from $x_max
 }
 lappend excluded -exclude top:$from-$die_width -exclude bottom:$from-$die_width
-set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
 place_pins -hor_layers met3 -ver_layers {met2 met4} -min_distance 1 -min_distance_in_tracks \
   -exclude left:* -exclude right:* {*}$excluded
 

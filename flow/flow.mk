@@ -31,6 +31,7 @@ SHIFT_INPUTS := $(BUILD_DIR)/4_place.odb flow/setup.tcl flow/check_shift.tcl $(A
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl $(ALL_SDC)
 ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl $(ALL_SDC) \
   $(POST_DETAIL_ROUTE_TCL)
+ANTENNA_INPUTS := $(BUILD_DIR)/5_3_repaired.odb flow/setup.tcl flow/corners.tcl flow/antenna.tcl $(ALL_SDC)
 FINAL_INPUTS := $(BUILD_DIR)/5_route.odb flow/setup.tcl flow/corners.tcl flow/finish.tcl $(ALL_SDC)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/stream_gds.py
 HANDOFF_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/setup.tcl flow/views.tcl $(ALL_SDC)
@@ -50,6 +51,7 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,shift,$(SHIFT_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(CTS_ARGS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,antenna,$(ANTENNA_INPUTS)))
 $(eval $(call content_stamp,final,$(FINAL_INPUTS)))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS)))
 $(eval $(call content_stamp,handoff,$(HANDOFF_INPUTS)))
@@ -64,7 +66,8 @@ FORCE:
 # the timed check.
 PLACE_CHECKS := placement power_grid clocked timed
 CTS_CHECKS := placement clocked
-ROUTE_CHECKS := placement routed route_violations antennas
+ROUTE_CHECKS := placement routed route_violations
+ANTENNA_CHECKS := placement routed route_violations antennas
 FINAL_CHECKS := placement power_grid routed route_violations antennas
 
 $(SRAM_LIB): $(STAMPS)/views.sha
@@ -101,8 +104,11 @@ gds: $(BUILD_DIR)/6_final.gds
 $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 	$(call layout,flow/cts.tcl,$(LOGS)/5_1_cts.log,$(CTS_CHECKS))
 
-$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
+$(BUILD_DIR)/5_3_repaired.odb: $(STAMPS)/route.sha
 	$(call layout,flow/route.tcl,$(LOGS)/5_2_route.log,$(ROUTE_CHECKS))
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/antenna.sha
+	$(call layout,flow/antenna.tcl,$(LOGS)/5_3_antenna.log,$(ANTENNA_CHECKS))
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb &: $(STAMPS)/final.sha
 	$(call layout,flow/finish.tcl,$(LOGS)/6_1_finish.log,$(FINAL_CHECKS))

@@ -6,6 +6,7 @@ read_liberty $sram_lib
 read_sdc $func_sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -14,8 +15,9 @@ set_dont_use {
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 }
-# A tie cell next to some cells breaks npc.2, so it keeps one free site on each side.
-set_placement_padding -masters $tie_master -left 1 -right 1
+# The tie cell and o21ai_0 have npc shapes at their edges that break npc.2 against some neighbours
+# (an o21ai_0 against an and2_0 in w02), so each keeps one free site on either side.
+set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__o21ai_0] -left 1 -right 1
 
 # AREAS
 proc cell_area {block dbu} {
@@ -91,9 +93,262 @@ puts $out [format "cells and taps after global placement %10.0f um2  %5.1f %%" $
 close $out
 
 # PORT BUFFERS AND REPAIR
+# scan_mode is a constant in both modes, so the timer gives its net no slew and neither the port buffer
+# nor the repair would touch it. Its net runs to the clock gates' test enables and the reset bypasses all
+# along the channel, so the constant is lifted while its buffer tree is built with the rest.
+unset_case_analysis [get_ports scan_mode]
 buffer_ports -buffer_cell $port_buffer
+
+# Repair replaced port buffers by its own, placed away from the pins, and the long wire from a pin to its
+# first gate broke the antenna rule, which the router reads as guarded by the pin (r14). Every net between
+# a port and its one buffer, and the buffer, are kept from here on.
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+    [[lindex [$net getITerms] 0] getInst] setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
+# The timer reads the test-enable tree as constant, and the routed repair took its buffers out again
+# (r14: 13 clock-gate enables at 1.1 ns), so the tree is kept once built.
+proc buffer_tree {net} {
+  set cells {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach tree_net $frontier {
+      $tree_net setDoNotTouch 1
+      foreach iterm [$tree_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+          lappend cells $inst
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $cells
+}
+set test_enable_cells [buffer_tree [[$block findBTerm scan_mode] getNet]]
+foreach inst $test_enable_cells {
+  $inst setDoNotTouch 1
+}
+puts "place: the scan_mode tree keeps [llength $test_enable_cells] buffers"
+
+# AXI4 READY
+# axi_rready is the clk side's reset, which scan mode takes straight from rst_n past the synchronizer.
+# Left on a leaf of the reset tree, that path missed its shift-mode output budget by 2.5 ns (r14). The
+# pin's buffer gets its own branch from the root of the tree, next to the pin.
+set ready_buffer [[lindex [[[$block findBTerm axi_rready] getNet] getITerms] 0] getInst]
+set ready_input [$ready_buffer findITerm A]
+set root_net [$ready_input getNet]
+while {1} {
+  set driver ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {__(buf|clkbuf)_} [[$driver getMaster] getName]]} {
+    break
+  }
+  set root_net [[$driver findITerm A] getNet]
+}
+$ready_buffer setDoNotTouch 0
+$ready_input disconnect
+$ready_input connect $root_net
+set ready_branch [insert_buffer -buffer_cell $port_buffer -load_pins [list [$ready_buffer getName]/A] \
+  -buffer_name ready_branch -net_name ready_branch]
+if {[catch {get_full_name $ready_branch} ready_branch_name]} {
+  set ready_branch_name [$ready_branch getName]
+}
+set_dont_touch [get_cells $ready_branch_name]
+$ready_buffer setDoNotTouch 1
+$root_net setDoNotTouch 1
+puts "place: axi_rready taken from [$root_net getName]"
+
+# SRAM PORT 1 TIES
+# Port 1 is tied off, and its pins lie on the macros' far corners, where no row stands. The shared tie
+# cells drove them over up to 450 um, with slews up to 1.3 ns and antenna faults (r13, r14). Each macro
+# gets its own tie cell and a buffer for each level, in the rows nearest its port-1 pins.
+set tie_buffer_master sky130_fd_sc_hd__buf_4
+set port1_ties 0
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+foreach inst $srams {
+  set levels [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $tie_master} {
+        dict lappend levels [[$other getMTerm] getName] $iterm
+      }
+    }
+  }
+  if {[dict size $levels] == 0} {
+    continue
+  }
+
+  # Nearest room: beside the macro, past its halo, on the side of its port-1 pins that is not the core edge.
+  set box [$inst getBBox]
+  set core [$block getCoreArea]
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  dict for {level iterms} $levels {
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+      incr count
+    }
+  }
+  set pin_x [expr {$x_sum / $count}]
+  set pin_y [expr {$y_sum / $count}]
+  set step [expr {round(($macro_halo + 5.0) * $dbu)}]
+  if {[$box xMax] + $step < [$core xMax] && ([$box xMax] - $pin_x < $pin_x - [$box xMin] || [$box xMin] - $step < [$core xMin])} {
+    set tie_x [expr {[$box xMax] + $step}]
+  } else {
+    set tie_x [expr {[$box xMin] - $step}]
+  }
+  set tie_y [expr {min(max($pin_y, [$core yMin] + $step), [$core yMax] - $step)}]
+
+  set tie [odb::dbInst_create $block [$db findMaster $tie_master] [$inst getName]_port1_tie]
+  $tie setLocation $tie_x $tie_y
+  $tie setPlacementStatus PLACED
+  dict for {level iterms} $levels {
+    set old_nets {}
+    set tie_net [odb::dbNet_create $block [$inst getName]_port1_$level]
+    [$tie findITerm $level] connect $tie_net
+    set buffer [odb::dbInst_create $block [$db findMaster $tie_buffer_master] [$inst getName]_port1_${level}_buffer]
+    $buffer setLocation $tie_x [expr {$tie_y + ($level eq "HI" ? 1 : -1) * round(2.72 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tie_net
+    set pin_net [odb::dbNet_create $block [$inst getName]_port1_${level}_pins]
+    [$buffer findITerm X] connect $pin_net
+    foreach iterm $iterms {
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $pin_net
+    }
+    $buffer setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    $pin_net setDoNotTouch 1
+    incr port1_ties [llength $iterms]
+
+    # Shared ties left without loads go.
+    foreach old_net [lsort -unique $old_nets] {
+      set loads 0
+      set driver ""
+      foreach other [$old_net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+        odb::dbNet_destroy $old_net
+        if {$driver ne ""} {
+          set used 0
+          foreach output [$driver getITerms] {
+            if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
+              incr used
+            }
+          }
+          if {$used == 0} {
+            odb::dbInst_destroy $driver
+          }
+        }
+      }
+    }
+  }
+  $tie setDoNotTouch 1
+}
+global_connect
+puts "place: $port1_ties SRAM port-1 pins on their macros' own ties"
+
+# SRAM INPUT REPEATERS
+# Write data, address and controls reach the SRAMs over long met4 runs, which break the antenna rule at
+# the macro's small input gates and slow the edges. Each port-0 input gets a buffer just outside the halo
+# in front of its pin, so the long wire ends on a standard cell. A driver close by at placement was no
+# guard, since routing round the crowded channel made some of those nets long again (r13).
+set repeater_master sky130_fd_sc_hd__buf_2
+set repeater_reach 0.0 ;# um from driver to pin above which the pin gets a repeater
+set repeaters 0
+set sram_repeaters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "clk0" || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq $tie_master} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < $repeater_reach * $dbu} {
+      continue
+    }
+    # Out of the macro through its nearest edge, past the halo.
+    set step [expr {round(($macro_halo + 3.0) * $dbu)}]
+    set distances [list \
+      [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+      0 {set pin_x [expr {[$box xMin] - $step}]}
+      1 {set pin_x [expr {[$box xMax] + $step}]}
+      2 {set pin_y [expr {[$box yMin] - $step}]}
+      3 {set pin_y [expr {[$box yMax] + $step}]}
+    }
+    set repeater [insert_buffer -buffer_cell $repeater_master -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name sram_repeater -net_name sram_input]
+    lappend sram_repeaters $repeater
+    incr repeaters
+  }
+}
+puts "place: $repeaters SRAM inputs get a repeater"
+
+# Timing repair would take the repeaters out again and drive the pins over the long wire, so the
+# repeaters and the short nets to the pins are kept. Repair may still size the drivers ahead of them.
+foreach repeater $sram_repeaters {
+  if {[catch {get_full_name $repeater} name]} {
+    set name [$repeater getName]
+  }
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets -of_objects [get_pins $name/X]]
+}
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 
 # SPARE CELLS

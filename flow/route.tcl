@@ -12,7 +12,7 @@ set_dont_use {
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 }
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__o21ai_0] -left 1 -right 1
 
 # LAYERS
 # Signals stay on met1 to met4 and clocks on met3 and met4. The capacity cuts keep room on met1 and met2
@@ -29,11 +29,26 @@ estimate_parasitics -global_routing
 report_corner_timing $report_dir/route_timing_global.txt
 
 # ANTENNAS
-# The SRAM inputs carry gate area in the run-time LEF, so long nets into them are repaired here too.
-# The router's own check reads a net with a diode as far safer than sign-off's check does (a met4 ratio
-# of 192 against 717 on upd_loop_end), and passed 78 nets that sign-off failed, most of them into SRAM
-# pins with 0.06 um2 of gate. A margin of 90% makes it add load gates where diodes alone would not do.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 90
+# The long runs into the SRAM inputs end on repeaters from placement, so the rest are repaired with
+# diodes alone. Repair by load gates would add gates whose outputs drive nothing.
+# The router's own check passes met4 runs that sign-off's check puts up to 9% over the side-area ratio
+# (r13, at a margin of 30%). A margin of 90% took 9,104 diodes, and the detailed route did not close
+# under them (r12), so it works to 50%.
+set antenna_margin 50
+
+# The nets between the ports and their buffers are dont_touch, so that repair keeps the buffers, and the
+# antenna repair would leave them as they are. They are opened for it alone.
+set port_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [llength [$net getBTerms]] > 0} {
+    lappend port_nets $net
+    $net setDoNotTouch 0
+  }
+}
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin $antenna_margin
+foreach net $port_nets {
+  $net setDoNotTouch 1
+}
 check_placement -verbose
 write_db $build_dir/5_1_global_route.odb
 
@@ -47,9 +62,8 @@ write_db $build_dir/5_2_detail_route.odb
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)] && $::env(POST_DETAIL_ROUTE_TCL) ne ""} {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
+
 check_placement -verbose
-check_antennas -report_file $report_dir/route_antennas.txt
 
 # SAVE
-write_db $build_dir/5_route.odb
-write_def $build_dir/5_route.def
+write_db $build_dir/5_3_repaired.odb

@@ -26,3 +26,4 @@ test-enable repair and o21ai_0 out,r10,route,-0.196,-8.199,0.056,n/a,n/a,n/a
 dispatcher lanes west and middle,r11,global route (failed),n/a,n/a,n/a,1613 nets over 1278 tracks,n/a,421139
 2.5:1 die and pin placer's choice,r12,route,0.020,0.000,0.032,0,0,419392
 pin groups by interface,r13,route,-0.074,-0.076,0.064,0,0,422782
+repeater at every SRAM input,r14,route,0.065,0.000,0.018,0,0,422697
