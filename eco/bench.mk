@@ -50,10 +50,10 @@ eco-bench-model: $(ECO_BENCH_BUILD)/model/Vifu_tb
 # SELF TEST
 # The bench's own checks of the revision must fire on a model that breaks them. Each mutant of the
 # patched model stands in for the design and for the model alike, so the ports agree and only those
-# checks can fail the credits run, with the text named.
+# checks can fail its run (the credits run unless named), with the text named.
 ECO_SELFTEST     := $(ECO_DIR)/selftest
-ECO_SELFTEST_RUN := +test=credits +seed=4 $(BENCH_PERIOD)
-ECO_MUTANTS      := four_credits early_return no_rule
+ECO_SELFTEST_RUN := +test=credits +seed=4
+ECO_MUTANTS      := four_credits early_return no_rule hidden_hold three_in_hand
 
 ECO_MUTANT_four_credits := s/credit_count = 3;/credit_count = 4;/
 ECO_EXPECT_four_credits := packets in the three-entry skid buffer
@@ -61,6 +61,16 @@ ECO_MUTANT_early_return := s/int'(send) + int'(credit_returned)/int'(send) + int
 ECO_EXPECT_early_return := packets in the three-entry skid buffer
 ECO_MUTANT_no_rule      := s/queue_count_at_start < 2)/queue_count_at_start < -6)/
 ECO_EXPECT_no_rule      := RULE two_credits
+
+# These two need the workload run, whose credits all come back at once. A hold that the probe does
+# not show makes a loop-end target late against the redirect bound, and a rule of three credits in
+# hand holds a packet a third cycle.
+ECO_MUTANT_hidden_hold   := s/loop_end_held = 1;/loop_end_held = 0;/
+ECO_EXPECT_hidden_hold   := RULE redirect_bound
+ECO_RUN_hidden_hold      := +test=workload
+ECO_MUTANT_three_in_hand := s/queue_count_at_start < 2)/queue_count_at_start < 3)/
+ECO_EXPECT_three_in_hand := RULE rule_cost
+ECO_RUN_three_in_hand    := +test=workload
 
 $(ECO_SELFTEST)/%/Vifu_tb: $(ECO_SRC)/stamp
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -70,9 +80,9 @@ $(ECO_SELFTEST)/%/Vifu_tb: $(ECO_SRC)/stamp
 
 eco-bench-selftest: $(ECO_MUTANTS:%=$(ECO_SELFTEST)/%/Vifu_tb)
 	@passed=0; failed=0; \
-	for pair in $(foreach mutant,$(ECO_MUTANTS),"$(mutant):$(ECO_EXPECT_$(mutant))"); do \
-	  name=$${pair%%:*}; check=$${pair#*:}; log=$(ECO_SELFTEST)/$$name.log; \
-	  $(ECO_SELFTEST)/$$name/Vifu_tb $(ECO_SELFTEST_RUN) > $$log 2>&1 < /dev/null; \
+	check_mutant() { \
+	  name=$$1; check=$$2; log=$(ECO_SELFTEST)/$$name.log; \
+	  $(ECO_SELFTEST)/$$name/Vifu_tb $$3 $(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
 	  if grep -q '^BENCH PASS' $$log; then \
 	    echo "eco bench selftest: $$name passed the bench"; failed=$$((failed + 1)); \
 	  elif grep -q "$$check" $$log; then \
@@ -80,6 +90,8 @@ eco-bench-selftest: $(ECO_MUTANTS:%=$(ECO_SELFTEST)/%/Vifu_tb)
 	  else \
 	    echo "eco bench selftest: $$name failed without '$$check'"; failed=$$((failed + 1)); \
 	  fi; \
-	done; \
+	}; \
+	$(foreach mutant,$(ECO_MUTANTS),check_mutant $(mutant) "$(ECO_EXPECT_$(mutant))" \
+	  "$(or $(ECO_RUN_$(mutant)),$(ECO_SELFTEST_RUN))"; ) \
 	echo "eco bench selftest: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -134,17 +134,96 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    // AXI4 SLAVE
    bit     axi_busy [2];
    int     axi_line [2];
-@@ -1160,7 +1178,8 @@
+@@ -1139,8 +1157,11 @@
+   // the SRAM port delay the fetch of the target blocks, so they are skipped
+   // when the k fetch cycles are counted. A redirect is left out when a miss,
+   // a waiting block or a credit stall falls between it and the target.
++  // Cycles in which the two-credit rule held a packet extend the bound, up to
++  // two of them, and a redirect with more is left out.
+   bit     port_free_history [HISTORY];
+   bit     hold_history [HISTORY];
++  bit     rule_history [HISTORY];
+   bit     bound_active = 0;
+   longint bound_cycle = 0;
+   int     bound_kind = 0;
+@@ -1151,16 +1172,19 @@
+   longint bound_checked = 0;
+   longint bound_checked_early = 0;
+   longint bound_left_out = 0;
++  longint bound_rule_checked = 0;
++  longint bound_rule_left_out = 0;
+   longint bound_worst = 0;
+ 
+   task automatic check_bound();
+     longint base, limit, fetch_cycle;
+-    int blocks, fetched, first_block, last_block;
++    int blocks, fetched, first_block, last_block, rule_cycles;
+     bit held;
      logic [4:0] id;
  
      port_free_history[int'((cycle - 1) % HISTORY)] = model.probe_port_free;
--    hold_history[int'((cycle - 1) % HISTORY)] = model.probe_miss || model.probe_waiting || model.probe_credit_stall;
-+    hold_history[int'((cycle - 1) % HISTORY)] = model.probe_miss || model.probe_waiting || model.probe_credit_stall ||
-+                                                model.probe_loop_end_held;
+     hold_history[int'((cycle - 1) % HISTORY)] = model.probe_miss || model.probe_waiting || model.probe_credit_stall;
++    rule_history[int'((cycle - 1) % HISTORY)] = model.probe_loop_end_held;
      if (model.probe_redirect_kind != 0) begin
        bound_active = 1;
        bound_cycle = cycle - 1;
-@@ -1237,7 +1256,11 @@
+@@ -1182,9 +1206,14 @@
+     if (int'(model_dsp_pc) != bound_address || cycle - bound_cycle >= HISTORY) return;
+ 
+     held = 0;
+-    for (longint past = bound_cycle; past < cycle; past++) held |= hold_history[int'(past % HISTORY)];
+-    if (held) begin
++    rule_cycles = 0;
++    for (longint past = bound_cycle; past < cycle; past++) begin
++      held |= hold_history[int'(past % HISTORY)];
++      rule_cycles += int'(rule_history[int'(past % HISTORY)]);
++    end
++    if (held || rule_cycles > 2) begin
+       bound_left_out++;
++      if (!held) bound_rule_left_out++;
+       return;
+     end
+ 
+@@ -1205,14 +1234,36 @@
+     end
+     limit = limit + 3;
+     if (bound_last_send > 0 && bound_last_send + 1 > limit) limit = bound_last_send + 1;
++    limit = limit + rule_cycles;
+ 
+     bound_checked++;
++    if (rule_cycles > 0) bound_rule_checked++;
+     if (bound_kind == REDIRECT_EARLY) bound_checked_early++;
+     if (cycle - bound_cycle > bound_worst) bound_worst = cycle - bound_cycle;
+     if (cycle > limit)
+       report_rule("redirect_bound",
+-                  $sformatf("target %h of the redirect in cycle %0d (kind %0d, d %0d, %0d blocks, F %0d) sent in cycle %0d, bound %0d",
+-                            bound_address, bound_cycle, bound_kind, bound_distance, blocks, base, cycle, limit));
++                  $sformatf("target %h of the redirect in cycle %0d (kind %0d, d %0d, %0d blocks, F %0d, %0d held) sent in cycle %0d, bound %0d",
++                            bound_address, bound_cycle, bound_kind, bound_distance, blocks, base, rule_cycles, cycle, limit));
++  endtask
++
++  // TWO-CREDIT RULE AT FULL RATE
++  // While every credit since reset has come back in the cycle after its
++  // packet, the rule holds a packet for two cycles running at most.
++  bit     full_rate = 1;
++  int     rule_run = 0;
++  longint rule_runs_checked = 0;
++
++  task automatic check_rule_cost();
++    if (credit_mode != CREDIT_AT_ONCE || credits_held || credit_grants > 0 || credit_return.size() > 0)
++      full_rate = 0;
++    if (!full_rate) return;
++    if (!model.probe_loop_end_held) begin
++      if (rule_run > 0) rule_runs_checked++;
++      rule_run = 0;
++      return;
++    end
++    rule_run++;
++    if (rule_run == 3) report_rule("rule_cost", "loop-end packet held a third cycle with every credit returned at once");
+   endtask
+ 
+   // A line is installed only after its own lookup missed, so no set of the
+@@ -1237,7 +1288,11 @@
          credit_probe_state = 2;
        end
        2: begin
@@ -157,16 +236,18 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
          credit_probe_checked++;
          credit_probe_state = 0;
        end
-@@ -1252,6 +1275,8 @@
+@@ -1252,6 +1307,10 @@
        release_edges = 0;
        reset_core();
        credit_driven = 0;
 +      skid_packets = 0;
 +      credit_before = 0;
++      full_rate = 1;
++      rule_run = 0;
        dsp_credit <= 0;
        rdr_valid <= 0;
        upd_valid <= 0;
-@@ -1267,6 +1292,11 @@
+@@ -1267,8 +1326,14 @@
        check_bound();
        check_credit_probe();
        dispatcher_arrival();
@@ -177,8 +258,11 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +        report_rule("two_credits", $sformatf("loop-end packet queued with %0d credits in hand", model.probe_in_hand));
        if (model_dsp_valid) core_receive();
        drive_core();
++      check_rule_cost();
        axi_slave();
-@@ -1520,14 +1550,14 @@
+       if (cycle % 512 == 0 && model.sweep_index >= 256) check_ways();
+       if (cycle > max_cycles)
+@@ -1520,14 +1585,14 @@
        credit_mode = CREDIT_DELAYED;
        credit_delay = delays[index];
        measure_phase(startup_decoy, 60, 200, rate);
@@ -195,7 +279,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
      credit_mode = CREDIT_MANUAL;
      for (int index = 0; index < 3; index++) begin
        wait_cycles(30);
-@@ -1539,7 +1569,7 @@
+@@ -1539,7 +1604,7 @@
      credit_return.delete();
      for (int index = 0; index < credits_out; index++) credit_return.push_back(cycle + 1 + index);
      wait_packets(50);
@@ -204,7 +288,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    endtask
  
    // REFILL CASES
-@@ -1993,6 +2023,7 @@
+@@ -1993,6 +2058,7 @@
    // MAIN
    longint loop_figure = 0;
    longint mix_figure = 0;
@@ -212,7 +296,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
  
    // Waits, for a little while at most, until credits are out and reads are
    // outstanding, so that a reset finds both.
-@@ -2144,6 +2175,10 @@
+@@ -2144,6 +2210,10 @@
          $display("FIGURE loop_packets_per_kcycle %0d", loop_figure);
          measure_phase(entry_mix, 300, 3000, mix_figure);
          $display("FIGURE mix_packets_per_kcycle %0d", mix_figure);
@@ -223,12 +307,15 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
        end
        "reset": run_reset();
        "trips": run_trips();
-@@ -2160,6 +2195,8 @@
+@@ -2160,6 +2230,11 @@
      $display("ifu_tb: bound checked on %0d redirects (%0d with delay slots), worst %0d cycles; %0d left out",
               bound_checked, bound_checked_early, bound_worst, bound_left_out);
      $display("ifu_tb: %0d fall-through addresses from dsp_length", fallthrough_from_length);
 +    $display("ifu_tb: the two-credit rule held a loop-end packet in %0d cycles, %0d of them with a redirect",
 +             rule_holds, rule_hold_redirects);
++    $display("ifu_tb: bound checked on %0d redirects whose target the rule held, %0d left out for more than two cycles",
++             bound_rule_checked, bound_rule_left_out);
++    $display("ifu_tb: %0d holds of the rule checked at full rate", rule_runs_checked);
      foreach (rule_misses[rule]) begin
        $display("ifu_tb: %0d times against the rule %s", rule_misses[rule], rule);
        error_count++;
