@@ -31,14 +31,17 @@ be an error packet, be predicted taken or hold a loop end.
 Each run checks one pairing of a unit revision with a dispatcher stepping,
 set by the constants ``ECO_UNIT`` and ``NEXT_DISPATCHER``:
 
-================================ ============== ======================
+================================ ============== ===================================
 run                              unit           dispatcher
-================================ ============== ======================
+================================ ============== ===================================
 ``fetch_link``                   base           current stepping
 ``fetch_link_eco``               ECO            next stepping
 ``fetch_link_eco_current``       ECO            current stepping
+``fetch_link_eco_keeps_one``     ECO            next stepping, one credit kept
 ``fetch_link_base_next``         base           next stepping, must fail
-================================ ============== ======================
+``fetch_link_eco_keeps_two``     ECO            next stepping, two credits kept,
+                                                must fail
+================================ ============== ===================================
 
 The ECO unit starts with 3 credits, holds a returned credit in a return
 register for a cycle before it counts, and issues a loop-end packet only
@@ -46,7 +49,16 @@ while two or more credits are in hand. The current stepping has four skid
 entries and takes a packet into an entry as soon as its credit has gone
 back. The next stepping has three entries and reuses one only from the
 second cycle after its credit went back, so at each packet it counts the
-packets held plus a credit returned in the cycle before.
+packets held plus a credit returned in the cycle before. This is the credit
+contract of the specification: both steppings return a credit no earlier
+than the cycle after its packet (d of 1 or more), and only the entry frees
+later.
+
+The constant ``DISPATCHER_KEEPS`` lets the dispatcher keep that many credits
+for good: it returns a credit only while it holds more packets than that.
+The specification asks the next stepping to return all but at most one of
+its credits while no packet arrives. With one kept, packets must still flow.
+With two kept, a loop-end packet held by the two-credit rule waits for good.
 
 Program addresses are reduced to segments, runs of straight-line packets.
 Every redirect target and every predicted target starts a segment that no
@@ -115,10 +127,10 @@ Where the specification leaves a cycle open, the models take these readings:
   the port is free.
 * The aligner holds a loop-end packet stopped by the credit rule; it is not
   overtaken. "Two credits in hand" means two or more.
-* "A credit returned in cycle t can be spent in cycle t+2" is read at the
-  dispatcher as an entry that takes a packet again only from cycle t+2. This
-  is the limit the next stepping is checked against, and the reason the base
-  revision overflows it.
+* The next stepping's entry takes a packet again only from cycle t+2 of a
+  credit raised in cycle t. The specification now states this as the credit
+  contract. It is the limit the next stepping is checked against, and the
+  reason the base revision overflows it.
 * The free entry behind a loop-end packet is what the two-credit rule buys
   the next stepping, so the model asserts it at the dispatcher rather than
   the rule at the aligner.
@@ -132,11 +144,12 @@ Results
 ============================== ====== ======= ========= =======
 model                          sets   lines   states    time
 ============================== ====== ======= ========= =======
-fetch_link                     n/a    n/a     473,793   126 s
-fetch_link_eco                 n/a    n/a     101,055   23 s
-fetch_link_eco_current         n/a    n/a     101,055   22 s
+fetch_link                     n/a    n/a     473,793   154 s
+fetch_link_eco                 n/a    n/a     101,055   24 s
+fetch_link_eco_current         n/a    n/a     101,055   25 s
+fetch_link_eco_keeps_one       n/a    n/a     90,105    20 s
 refill                         1      3       58,550    3 s
-refill, two sets               2      4       338,060   21 s
+refill, two sets               2      4       338,060   23 s
 refill, three blocks           1      3       73,028    3 s
 ============================== ====== ======= ========= =======
 
@@ -160,11 +173,15 @@ LOOP_END_RULE (ECO)          loop-end packet with no free   link_loop_end_withou
                              entry behind it
 ============================ ============================== ===================================
 
-``model-as-written`` also runs two variants that must fail. The base
+``model-as-written`` also runs three variants that must fail. The base
 revision on the next stepping gives "loop-end packet with no free entry
 behind it" (``link_base_on_next_stepping.txt``), and an ECO rule that asks
 for four credits in hand, more than the unit can have, gives a deadlock,
-which shows that the liveness check reaches the rule.
+which shows that the liveness check reaches the rule. A dispatcher that
+keeps two credits gives a deadlock too: a loop-end packet waits with one
+credit in hand and nothing queued, and no cycle changes the state
+(``link_dispatcher_keeps_two_credits.txt``). The same dispatcher keeping one
+credit passes ``fetch_link_eco_keeps_one``.
 
 Findings
 --------
@@ -227,7 +244,10 @@ What the models leave out
   return register's reset and ``STATUS`` are left to the testbench.
 * Dispatchers that return credits in any pattern other than one credit for
   a packet held: the model's dispatcher returns at most one credit a cycle,
-  as the port allows, at any time after the packet arrived.
+  as the port allows, at any time after the packet arrived. The liveness
+  check asks only that packets can flow again on some choice of returns, so
+  a dispatcher that keeps credits for good is checked only through
+  ``DISPATCHER_KEEPS``.
 * Unrequested flushes while a branch redirect is pending, and predictions on
   packets in an architectural delay slot, which the program rules exclude.
 * ``CTRL.prefetch_en`` low, and refill at more than four lines or three

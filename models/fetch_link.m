@@ -23,6 +23,9 @@ const
   LOOP_END_RULE: 1;
   LOOP_END_CREDITS: 2;
 
+  -- credits the dispatcher may keep for good while no packet arrives
+  DISPATCHER_KEEPS: 0;
+
 type
   segment_t: scalarset(SEGMENTS);   -- a run of straight-line packets
   age_t: 0..AGE_LIMIT;               -- packets aligned after this one
@@ -244,7 +247,7 @@ rule "cycle"
   (available | !error_block & !predicted & !loop_end)
   & !(error_block & (predicted | loop_end))
   & !(predicted & delay != 0)
-  & (!credit | held > 0)
+  & (!credit | held > DISPATCHER_KEEPS)
   & (redirect != 1 | pending != NO_REDIRECT)
   & (!taken | available & !error_block & !path_lost & path_slots = 0)
   & !(!path_lost & path_slots != 0 & (predicted | loop_end))

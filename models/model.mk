@@ -8,7 +8,8 @@ MODEL_THREADS ?= 4
 RUMUR ?= rumur
 CC ?= cc
 
-MODELS := fetch_link fetch_link_eco fetch_link_eco_current refill refill_two_sets refill_three_blocks
+MODELS := fetch_link fetch_link_eco fetch_link_eco_current fetch_link_eco_keeps_one refill refill_two_sets \
+          refill_three_blocks
 MODEL_FIXES := fetch_link:STOPPED_KEEPS_DELAY_SLOTS \
                fetch_link_eco:LATE_RETURN \
                fetch_link_eco:LOOP_END_RULE \
@@ -17,9 +18,9 @@ MODEL_FIXES := fetch_link:STOPPED_KEEPS_DELAY_SLOTS \
                refill:ONE_INSTALL_PER_CYCLE \
                refill:NEWER_DEMAND_REPLACES \
                refill:MISS_SEES_AR_LOAD
-# variants that must give a counterexample: the base on the next stepping, and a rule
-# that asks for more credits in hand than the ECO revision has
-MODEL_FAILING := fetch_link_base_next fetch_link_eco_four_in_hand
+# variants that must give a counterexample: the base on the next stepping, a rule that
+# asks for more credits in hand than the ECO revision has, and a dispatcher that keeps two
+MODEL_FAILING := fetch_link_base_next fetch_link_eco_four_in_hand fetch_link_eco_keeps_two
 
 .PHONY: model model-as-written
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
@@ -46,6 +47,13 @@ $(MODEL_BUILD)/fetch_link_base_next.m: $(MODEL_DIR)/fetch_link.m
 
 $(MODEL_BUILD)/fetch_link_eco_four_in_hand.m: $(MODEL_BUILD)/fetch_link_eco.m
 	sed -e 's/^  LOOP_END_CREDITS: 2;/  LOOP_END_CREDITS: 4;/' $< > $@
+
+# a dispatcher that keeps one credit for good must not stop the link, one that keeps two may
+$(MODEL_BUILD)/fetch_link_eco_keeps_one.m: $(MODEL_BUILD)/fetch_link_eco.m
+	sed -e 's/^  DISPATCHER_KEEPS: 0;/  DISPATCHER_KEEPS: 1;/' $< > $@
+
+$(MODEL_BUILD)/fetch_link_eco_keeps_two.m: $(MODEL_BUILD)/fetch_link_eco.m
+	sed -e 's/^  DISPATCHER_KEEPS: 0;/  DISPATCHER_KEEPS: 2;/' $< > $@
 
 $(MODEL_BUILD)/refill.m: $(MODEL_DIR)/refill.m
 	mkdir -p $(MODEL_BUILD)
