@@ -143,7 +143,7 @@ redirect and the aligner in one cycle        the aligner's issue counts first, t
                                              redirect applies
 redirect and a packet sent in one cycle      the packet is sent; the dispatcher squashes it
                                              if it lies beyond the fourth delay slot
-credit return and issue in one cycle         both apply; the count changes by their sum
+credit return and packet sent in one cycle   both apply; the count changes by their sum
 queue pop and aligner write in one cycle     both apply; the free count sees the pop one
                                              cycle later
 loop-table update and prediction on one      both apply; the update's clearing of the
@@ -171,12 +171,16 @@ above. These entries read differently in it:
 entry                                       ECO revision
 =========================================== ==================================================
 ``dsp_credit``                              one credit returned in this cycle, spent from
-                                            the second cycle after it
+                                            the second cycle after it; the pin timing is
+                                            the current stepping's
 ``STATUS[14:12]``                           credit count, 0 to 3 (3 after reset); a credit
                                             returned in the cycle before is not yet counted
 ``STATUS[11:8]``                            credits in hand, -6 to 3, from that count
-credit return and issue in one cycle        the credit returned in cycle t and the packet
-                                            sent in t+1 change the count at the end of t+1
+credit return and packet sent in one cycle  credit and send in cycle t: -1 at the end of t,
+                                            +1 at the end of t+1; credit in t-1 and send
+                                            in t: the count is unchanged at the end of t
+credit return and a loop-end packet at the  the credit is not in hand until cycle t+2, so
+aligner in cycle t                          it counts for the two-credit rule from t+2
 loop-end packet with fewer than two          the aligner holds it, and nothing issues in
 credits in hand                              that cycle
 rst_n with credits out                      the count returns to 3 and the return register

@@ -545,8 +545,14 @@ issues one packet a cycle on straight-line code that hits in the cache, while
 the running sum of (packet size minus 128 bits) over any run of consecutive
 packets stays within 256 bits, and the dispatcher returns each credit in the
 cycle after the packet reaches it. The testbench's workload measures this on a
-window of packets of 256, 256, 64, 64, 64 and 64 bits, starting at the last
+program of packets of 256, 256, 64, 64, 64 and 64 bits, starting at the last
 halfword of a block, and reports ``packets_per_kcycle``.
+
+The window is the 400 packets sent after the 30th of a pass over the program.
+The figure is 400,000 over the cycles from the send of the 30th packet to that
+of the 430th, so one packet a cycle gives 1000. The specification's limit is
+990 packets/kcycle or more, which allows four cycles without a packet in the
+window (400 packets in 404 cycles give 990).
 
 A taken branch or loop-back starts the target at its halfword offset in a
 partly used block, so loops run below one packet a cycle unless their packets
@@ -586,15 +592,58 @@ packet holding a loop-end branch      issues like any other    issues only with 
                                                                credits in hand
 ===================================== ======================== ==========================
 
+Credit contract
+~~~~~~~~~~~~~~~
+
+Each stepping raises ``dsp_credit`` once for every packet it received, never
+in the packet's ``dsp_valid`` cycle. We call d the number of cycles from a
+packet's ``dsp_valid`` cycle s to its ``dsp_credit`` cycle t. The two
+steppings keep the same pin timing and differ in when the skid-buffer entry
+that the packet used can take a new packet:
+
+========= ======== ====================== ====================== ==================
+stepping  entries  ``dsp_credit`` at      ``dsp_credit`` at the  entry takes a new
+                   full rate              earliest               packet from
+========= ======== ====================== ====================== ==================
+current   4        s + 1 (d = 1)          s + 1 (d = 1)          t + 1
+next      3        s + 1 (d = 1)          s + 1 (d = 1)          t + 2
+========= ======== ====================== ====================== ==================
+
+Full rate is a dispatcher that takes a packet in every cycle without a stall.
+The next stepping's credits thus come back a cycle later inside the
+dispatcher, not at its pin. The pin keeps d = 1 at full rate, and the entry
+frees one cycle after the credit instead of with it.
+
+The unit must never send into an entry that is not yet free. With the
+current stepping a credit raised in cycle t may be spent from t+1, as the
+base does. With the next stepping it may be spent only from t+2, and the
+ECO revision's return register gives exactly that delay. At d = 1 the credit
+loop, from the send of a packet in cycle s to the next send on its credit,
+then runs from s to s+3 instead of s to s+2. The loop is one cycle longer in
+all, and three credits still carry one packet a cycle.
+
+The contract needs d = 1 at the pin. A next stepping that also raised
+``dsp_credit`` a cycle later (d = 2 at full rate) would, with the return
+register, close the loop in four cycles, and three credits would carry 750
+packets/kcycle (see Rates below).
+
+The two-credit rule also needs the dispatcher to give credits back when no
+packet comes. While no packet reaches it, the next stepping must in the end
+return all but at most one of the credits it holds. A dispatcher that kept
+two credits until a further packet arrived would leave the unit with a count
+of 1 or less and nothing queued, so a loop-end packet held by the rule would
+wait for good. The link model checks both sides of this obligation (protocol
+models document, section "Link model").
+
 Credits
 ~~~~~~~
 
 The credit count is 3 after reset and lies between 0 and 3. A cycle with
 ``dsp_credit`` high sets a return register at its end, and the register adds
-one to the count at the end of the next cycle. ``dsp_valid`` is still the
-head's valid bit AND a non-zero credit count, both registered. A credit
-returned in cycle t is therefore counted from the start of cycle t+2, and a
-packet can be sent on it in cycle t+2 but never in t+1. Over cycle t the count
+one to the count at the end of the next cycle, as the contract above needs.
+``dsp_valid`` is still the head's valid bit AND a non-zero credit count, both
+registered. A credit returned in cycle t is therefore counted from the start
+of cycle t+2, and a packet can be sent on it in cycle t+2 but never in t+1. Over cycle t the count
 changes by the return register (the credit of cycle t-1) less the packet sent
 in t. ``rst_n`` clears the return register with the count, and credits are
 ignored while the ``clk`` domain is in reset, as in the base.
@@ -622,14 +671,32 @@ cycle. A redirect in a cycle in which the rule held a packet acts as in the
 base with no issue in that cycle, so N does not count the held packet. A
 flush, or a redirect that restarts C, discards it with its blocks.
 
-The redirect bound of the pipeline section also needs two credits in hand in
-the issue cycle when the target packet holds a loop-end branch.
+When the target packet of a redirect holds a loop-end branch, the rule can
+hold it. At d = 1 the bound of the pipeline section then grows by
+max(0, 2 - b) cycles, so by two cycles at most. Here b is the number of
+cycles just before the target is ready to issue in which the aligner issued
+no packet that is later sent. A packet issued in the redirect cycle and
+discarded by the redirect therefore counts towards b. At one packet a cycle:
+
+* A flush, or a redirect with d of 5 or more, leaves b of 2 or more, and the
+  target is not held.
+* A redirect in cycle t with d of 4, taken in the cycle that aligns the
+  fourth delay slot, keeps that slot queued. For a target of one block b is
+  1, and the target is sent in t+4 instead of t+3. Targets of two or three
+  blocks are not held.
+* A redirect with delay slots still to deliver, whose target is ready when
+  the fourth delay slot issues, has b of 0. The target is held two cycles
+  and is sent in the third cycle after the fourth delay slot, not the next.
+
+A target of a redirect with d of 4 or more is therefore still sent by t+5.
 
 What the dispatcher sees
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Let O(s) be the packets sent up to and including cycle s, less the credits
-returned up to and including cycle s-2. The ECO revision keeps:
+returned up to and including cycle s-2. Under the credit contract this is the
+number of the next stepping's entries in use in cycle s, the packet received
+in s included. The ECO revision keeps:
 
 * O(s) at 3 or less in every cycle, because the count at the start of cycle s
   is 3 less the packets sent before s plus the credits returned up to s-2,
@@ -645,9 +712,14 @@ earlier) and gives loop-end packets no free entry.
 
 The pairings therefore behave as follows:
 
-* Base revision with the next stepping: the skid buffer overflows by up to two
-  packets when the dispatcher stalls, and loop-end packets arrive with no free
-  entry. Packets are lost, so this pairing must not be built.
+* Base revision with the next stepping: the base spends a credit raised in
+  cycle t from t+1, a cycle before its entry frees, and it has four credits
+  for three entries. O(s) then reaches 5, two packets over the skid buffer's
+  depth. With the dispatcher stalled from cycle 0, the base sends in cycles 0
+  to 3, and a credit raised in cycle 6 is spent in cycle 7 while its entry
+  frees in cycle 8 (O = 1, 2, 3, 4, 4, 4, 4, 5 in cycles 0 to 7). Loop-end
+  packets also arrive with no free entry. Packets are lost, so this pairing
+  must not be built.
 * ECO revision with the current stepping: nothing is lost, because at most
   three of the four entries are ever in use. The rates are those of the ECO
   revision below.
@@ -669,9 +741,10 @@ Rates
 ~~~~~
 
 A credit spent in cycle t comes back when the dispatcher returns it, d cycles
-after its packet reached it (d is 1 or more), and can be spent again in cycle
-t + d + 2. Three credits therefore carry at most 3/(d+2) packets a cycle,
-against 4/(d+1) in the base. The aligner caps both at one.
+after its packet reached it, and can be spent again in cycle t + d + 2. Three
+credits therefore carry at most 3/(d+2) packets a cycle, against 4/(d+1) in
+the base. The aligner caps both at one. The credit contract gives d = 1 at
+full rate, the first row below.
 
 === ============================ ============================
 d   base, packets per kcycle     ECO, packets per kcycle
@@ -684,10 +757,10 @@ d   base, packets per kcycle     ECO, packets per kcycle
 === ============================ ============================
 
 With d = 1 the ECO revision still issues one packet a cycle on straight-line
-code within the burst bound of the rate section, so the straight-line window
-keeps its 990 packets/kcycle. No credit is to spare: each one is spent again
-in the cycle in which it comes back, and any later return lowers the rate by
-the table.
+code within the burst bound of the rate section. The straight-line window
+then gives 1000 packets/kcycle, as in the base, against the limit of 990 in
+the rate section. No credit is to spare: each one is spent again in the cycle
+in which it comes back, and any later return lowers the rate by the table.
 
 A packet holding a loop-end branch costs cycles. At one packet a cycle with
 d = 1, every cycle starts with a credit count of 1 and one packet queued (the
@@ -695,14 +768,18 @@ one sent in that cycle), so no credit is in hand. A loop-end packet that is
 ready in cycle t waits. In t the queued packet is sent. In t+1 the count is 1
 and the queue is empty. In t+2 the count is 2, and the loop-end packet issues.
 Each loop-end packet therefore costs two cycles over one packet a cycle, and
-one that follows b idle cycles of the aligner costs at most max(0, 2 - b).
+one that follows b idle cycles of the aligner (b as for the redirect bound
+above) costs at most max(0, 2 - b).
 At d = 1 no more than one packet is queued at the start of a cycle and the
 count is never zero, so two cycles is the most that any loop-end packet
 costs.
 
 * A loop of n packets that runs at one packet a cycle in the base takes n + 2
   cycles an iteration. The shortest loop, the loop-end packet and its four
-  delay slots, runs at 5/7 of a packet a cycle, 714 packets/kcycle.
+  delay slots, then runs at 5/7 of a packet a cycle, 714 packets/kcycle. This
+  holds only where the base runs that loop at one packet a cycle, as it runs
+  the workload's five-packet loop. A loop that the base runs below one
+  packet a cycle loses less, by the mix bound below.
 * For a mix that sends a share f of loop-end packets and runs at R
   packets/kcycle in the base, the ECO revision runs at no less than
   1000 / (1000/R + 2f) packets/kcycle at d = 1. Bubbles ahead of loop-end
