@@ -285,3 +285,101 @@ Second round
        out of the chip's share.
      - The IR check of sign-off run w02 (estimate). The end-fed straps are a
        hand estimate, not run.
+
+ECO revision
+------------
+
+The specification of the ECO revision was read against its requirements
+alone, working concrete cases cycle by cycle. The findings are below, with
+the fix in the specification and what covers it. Model runs are those of
+the link model in the protocol models document, and bench runs those of
+``make eco-bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - The next stepping's credit contract at the pin was not stated, and
+       the rate and overflow claims rest on it. Read as ``dsp_credit`` a
+       cycle later at the pin (d = 2) on top of the unit's return register,
+       the credit loop takes four cycles and three credits carry 750
+       packets/kcycle, not one packet a cycle. The base on the next stepping
+       overflows by two only if the entry frees two cycles after its credit.
+       If it freed with the credit, a stall from cycle 0 and one credit in
+       cycle 6 give 1, 2, 3, 4, 4, 4, 3, 4 in use against O = 1, 2, 3, 4, 4,
+       4, 4, 5, an overflow of one.
+     - A credit contract table for each stepping: ``dsp_credit`` in s + 1 at
+       full rate and at the earliest for both (d = 1), the entry free from
+       t + 1 with the current stepping and t + 2 with the next. The return
+       register follows from it, the loop is one cycle longer in all, and
+       three credits keep one packet a cycle. O(s) is the next stepping's
+       occupancy under the contract, so the base overflows by two. The
+       testbench's dispatcher already kept the contract and is unchanged.
+     - ``fetch_link_eco`` and ``fetch_link_base_next``; the skid-buffer
+       check on all eleven bench runs, the directed run's credit loop at
+       d = 1 (1000 packets/kcycle), and the self test's ``four_credits`` and
+       ``early_return``.
+   * - E2
+     - minor
+     - The redirect bound had no figure for a loop-end target. At d = 1 and
+       one packet a cycle, a redirect with d of 4 taken in the cycle that
+       aligns the fourth delay slot sends a one-block loop-end target in
+       t + 4, not t + 3. A delay-slot redirect whose loop-end target follows
+       the fourth delay slot directly has it held two cycles.
+     - At d = 1 the bound grows by max(0, 2 - b), two cycles at most, with b
+       the cycles before the target that issue no packet that is sent. The
+       specification lists the three cases, and the target of a redirect with
+       d of 4 or more is still sent by t + 5.
+     - Bench: the bound plus the cycles the rule held, up to two, on 438
+       redirects (108 with the target held, one left out for a longer hold),
+       and no hold of three cycles at full rate. Self test ``hidden_hold``
+       and ``three_in_hand``. The bench does not compute b.
+   * - E3
+     - minor
+     - The interface's entry "credit return and issue in one cycle" gave a
+       credit in cycle t with a send in t + 1, not the case it names, and
+       said issue for a send.
+     - Renamed "credit return and packet sent in one cycle" in both tables.
+       The ECO entry gives both cases (credit and send in t: -1 at the end of
+       t, +1 at the end of t + 1; credit in t - 1 and send in t: no change at
+       the end of t), and a new entry says a credit returned while a loop-end
+       packet waits at the aligner is in hand from t + 2.
+     - Every bench run compares ``dsp_valid`` with the model in every cycle;
+       the directed run's credit probe (no packet in t + 1, one in t + 2).
+   * - E4
+     - minor
+     - Deadlock freedom needed an unstated assumption on the dispatcher. One
+       that keeps two credits until a further packet arrives, while the next
+       packet is a loop end, holds it for good: a count of 1 or less, nothing
+       queued, at most one credit in hand.
+     - The contract obliges the next stepping, while no packet arrives, to
+       return all but at most one of its credits in the end.
+     - ``fetch_link_eco_keeps_one`` (one credit kept for good) passes;
+       ``fetch_link_eco_keeps_two`` deadlocks as it must.
+   * - E5
+     - minor
+     - The ECO revision's straight-line window "keeps its 990
+       packets/kcycle", a figure derived nowhere. 990 is the limit, and the
+       base measures 1000.
+     - The base rate section defines the window (400 packets after the 30th
+       of a pass, 1000 at one packet a cycle) and the limit of 990, which
+       allows four cycles without a packet. The ECO revision states 1000, as
+       in the base.
+     - Bench ``workload``: 1000 on the ECO revision, as in run w02 on the
+       base.
+   * - E6
+     - minor
+     - The shortest loop's 5/7 (714 packets/kcycle) was stated without its
+       condition. It holds only when the base runs that loop at one packet a
+       cycle.
+     - The condition is stated, and a loop that the base runs slower loses
+       less, by the mix bound.
+     - Bench ``workload``: the five-packet loop at 714, held to 704 to 724,
+       against 1000 in the base.
