@@ -137,7 +137,9 @@ mutants              29 of 30 caught, 20 of 20 in control logic
 ==================== ==============================================================
 
 The survivor is the base's own, the refill unit's ``demand_request``
-without reset, which the sign-off configuration explains.
+without reset, which the sign-off configuration explains. These checks ran
+on the bench patch before the extended redirect bound and the ``rule_cost``
+check were added, and have not been run again since.
 The draw holds no mutant in the ECO's lines, so we also changed those lines
 by hand in copies of the patched RTL and ran the patched testbench. Four
 credits after reset, the credit counted in its return cycle, the rule left
