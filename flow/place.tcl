@@ -177,9 +177,10 @@ $root_net setDoNotTouch 1
 puts "place: axi_rready taken from [$root_net getName]"
 
 # SRAM PORT 1 TIES
-# Port 1 is tied off, and its pins lie on the macros' far corners, where no row stands. The shared tie
-# cells drove them over up to 450 um, with slews up to 1.3 ns and antenna faults (r13, r14). Each macro
-# gets its own tie cell and a buffer for each level, in the rows nearest its port-1 pins.
+# Port 1 is tied off, and its pins (csb1, addr1) lie along the macros' outer edges, where no row stands.
+# Shared tie cells drove them over up to 450 um, with slews up to 1.3 ns and antenna faults (r13, r14),
+# and one tie and buffer a macro still left long nets round the macro (r15). Each port-1 pin gets its own
+# tie cell and buffer, in the rows nearest the pin past an edge of the macro that is not the core's.
 set tie_buffer_master sky130_fd_sc_hd__buf_4
 set port1_ties 0
 set srams {}
@@ -188,101 +189,101 @@ foreach inst [$block getInsts] {
     lappend srams $inst
   }
 }
+set core [$block getCoreArea]
+set step [expr {round(($macro_halo + 5.0) * $dbu)}]
 foreach inst $srams {
-  set levels [dict create]
+  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
+    set pin_name [[$iterm getMTerm] getName]
+    if {![regexp {^(csb1|addr1)} $pin_name] || $net eq "NULL"} {
       continue
     }
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $tie_master} {
-        dict lappend levels [[$other getMTerm] getName] $iterm
-      }
-    }
-  }
-  if {[dict size $levels] == 0} {
-    continue
-  }
-
-  # Nearest room: beside the macro, past its halo, on the side of its port-1 pins that is not the core edge.
-  set box [$inst getBBox]
-  set core [$block getCoreArea]
-  set x_sum 0
-  set y_sum 0
-  set count 0
-  dict for {level iterms} $levels {
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
-      incr x_sum $x
-      incr y_sum $y
-      incr count
-    }
-  }
-  set pin_x [expr {$x_sum / $count}]
-  set pin_y [expr {$y_sum / $count}]
-  set step [expr {round(($macro_halo + 5.0) * $dbu)}]
-  if {[$box xMax] + $step < [$core xMax] && ([$box xMax] - $pin_x < $pin_x - [$box xMin] || [$box xMin] - $step < [$core xMin])} {
-    set tie_x [expr {[$box xMax] + $step}]
-  } else {
-    set tie_x [expr {[$box xMin] - $step}]
-  }
-  set tie_y [expr {min(max($pin_y, [$core yMin] + $step), [$core yMax] - $step)}]
-
-  set tie [odb::dbInst_create $block [$db findMaster $tie_master] [$inst getName]_port1_tie]
-  $tie setLocation $tie_x $tie_y
-  $tie setPlacementStatus PLACED
-  dict for {level iterms} $levels {
-    set old_nets {}
-    set tie_net [odb::dbNet_create $block [$inst getName]_port1_$level]
-    [$tie findITerm $level] connect $tie_net
-    set buffer [odb::dbInst_create $block [$db findMaster $tie_buffer_master] [$inst getName]_port1_${level}_buffer]
-    $buffer setLocation $tie_x [expr {$tie_y + ($level eq "HI" ? 1 : -1) * round(2.72 * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $tie_net
-    set pin_net [odb::dbNet_create $block [$inst getName]_port1_${level}_pins]
-    [$buffer findITerm X] connect $pin_net
-    foreach iterm $iterms {
-      lappend old_nets [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $pin_net
-    }
-    $buffer setDoNotTouch 1
-    $tie_net setDoNotTouch 1
-    $pin_net setDoNotTouch 1
-    incr port1_ties [llength $iterms]
-
-    # Shared ties left without loads go.
-    foreach old_net [lsort -unique $old_nets] {
-      set loads 0
+    # The level is that of the tie behind any buffers that repair put on the net.
+    set level ""
+    set trace $net
+    for {set depth 0} {$depth < 4 && $level eq ""} {incr depth} {
       set driver ""
-      foreach other [$old_net getITerms] {
+      foreach other [$trace getITerms] {
         if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        } else {
-          incr loads
+          set driver $other
         }
       }
-      if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
-        if {$driver ne ""} {
-          set used 0
-          foreach output [$driver getITerms] {
-            if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
-              incr used
-            }
-          }
-          if {$used == 0} {
-            odb::dbInst_destroy $driver
-          }
-        }
+      if {$driver eq ""} {
+        break
+      }
+      set driver_master [[[$driver getInst] getMaster] getName]
+      if {$driver_master eq $tie_master} {
+        set level [[$driver getMTerm] getName]
+        set old_tie [$driver getInst]
+      } elseif {[regexp {__(buf|clkbuf)_} $driver_master]} {
+        set trace [[[$driver getInst] findITerm A] getNet]
+      } else {
+        break
       }
     }
+    if {$level eq ""} {
+      puts "place: [$inst getName]/$pin_name is not tied, and keeps its net"
+      continue
+    }
+
+    # Out through the nearest macro edge that the core does not share.
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach {side distance open} [list \
+      west [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $step > [$core xMin]}] \
+      east [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $step < [$core xMax]}] \
+      south [expr {$pin_y - [$box yMin]}] [expr {[$box yMin] - $step > [$core yMin]}] \
+      north [expr {[$box yMax] - $pin_y}] [expr {[$box yMax] + $step < [$core yMax]}]] {
+      if {$open && ($best eq "" || $distance < [lindex $best 1])} {
+        set best [list $side $distance]
+      }
+    }
+    switch [lindex $best 0] {
+      west {set x [expr {[$box xMin] - $step}]; set y $pin_y}
+      east {set x [expr {[$box xMax] + $step}]; set y $pin_y}
+      south {set x $pin_x; set y [expr {[$box yMin] - $step}]}
+      north {set x $pin_x; set y [expr {[$box yMax] + $step}]}
+    }
+    set name [$inst getName]_${pin_name}_tie
+    regsub -all {[\[\]]} $name _ name
+    set tie [odb::dbInst_create $block [$db findMaster $tie_master] $name]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block [$db findMaster $tie_buffer_master] ${name}_buffer]
+    $buffer setLocation $x [expr {$y + round(2.72 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${name}_level]
+    [$tie findITerm $level] connect $tie_net
+    [$buffer findITerm A] connect $tie_net
+    set pin_net [odb::dbNet_create $block ${name}_pin]
+    [$buffer findITerm X] connect $pin_net
+    $iterm disconnect
+    $iterm connect $pin_net
+    foreach object [list $tie $buffer $tie_net $pin_net] {
+      $object setDoNotTouch 1
+    }
+    incr port1_ties
+
+    # A shared tie left without loads goes.
+    set loads 0
+    foreach output [$old_tie getITerms] {
+      if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
+        incr loads [expr {[llength [[$output getNet] getITerms]] - 1}]
+      }
+    }
+    if {$loads == 0} {
+      foreach output [$old_tie getITerms] {
+        if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "SIGNAL"} {
+          odb::dbNet_destroy [$output getNet]
+        }
+      }
+      odb::dbInst_destroy $old_tie
+    }
   }
-  $tie setDoNotTouch 1
 }
 global_connect
-puts "place: $port1_ties SRAM port-1 pins on their macros' own ties"
+puts "place: $port1_ties SRAM port-1 pins on their own ties"
 
 # SRAM INPUT REPEATERS
 # Write data, address and controls reach the SRAMs over long met4 runs, which break the antenna rule at
@@ -303,7 +304,7 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[[$iterm getMTerm] getName] eq "clk0" || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} {
+    if {![regexp {^(din0|addr0|wmask0|csb0|web0)} [[$iterm getMTerm] getName]] || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} {
       continue
     }
     set driver ""
@@ -350,6 +351,44 @@ foreach repeater $sram_repeaters {
 }
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+
+# INPUT BUFFERS AT THE PINS
+# Repair still put its own buffers in place of some port buffers, away from the pins (r15: 16 input
+# nets up to 500 um long into repair buffers, over sign-off's antenna ratio). Each input whose one gate
+# stands more than 30 um from its pin gets a buffer at the pin again.
+set pin_buffers 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set term_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set term_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $term_x) + abs($y - $term_y) > 30 * $dbu} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  $net setDoNotTouch 0
+  set core [$block getCoreArea]
+  set x [expr {min(max($term_x, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max($term_y, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set pin_buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+    -buffer_name pin_buffer -net_name pin_input]
+  if {[catch {get_full_name $pin_buffer} pin_buffer_name]} {
+    set pin_buffer_name [$pin_buffer getName]
+  }
+  set_dont_touch [get_cells $pin_buffer_name]
+  $net setDoNotTouch 1
+  incr pin_buffers
+}
+puts "place: $pin_buffers inputs get their buffer at the pin again"
 
 # SPARE CELLS
 place_spares
