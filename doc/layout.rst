@@ -4,9 +4,9 @@ Aldeburgh-IFU clock tree and routing notes
 The placed block (``4_place.odb``) is taken through the clock trees, the
 route and the final stage to a GDS and the hand-off views. The scripts are
 ``flow/corners.tcl``, ``flow/cts.tcl``, ``flow/route.tcl``,
-``flow/finish.tcl``, ``flow/stream_gds.py`` and ``flow/views.tcl``, and the
+``flow/antenna.tcl``, ``flow/finish.tcl``, ``flow/stream_gds.py`` and ``flow/views.tcl``, and the
 make targets are ``cts``, ``route``, ``final``, ``gds``, ``views`` and
-``picture``. The figures are from run r07 in ``runs/``.
+``picture``. The figures are from the runs named with them in ``runs/``.
 
 Corners
 -------
@@ -32,17 +32,37 @@ another library name for the fast corner.
 Clock trees
 -----------
 
-``clk`` reaches 6,858 sinks, 16 of them clock gates, and ``pclk`` reaches 82
-flops. Both trees are built of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``
-with a ``clkbuf_16`` at the root, and the tree builder's skew is bounded at
-0.15 ns, or it spends skew on timing.
+``clk`` reaches about 6,950 sinks, 16 of them clock gates, and ``pclk`` 82
+flops. The root buffer stands next to the ``clk`` pin in the middle south gap,
+and the tree builder runs its trunk along the channel with ``clkbuf_4``,
+``clkbuf_8`` and ``clkbuf_16``, a ``clkbuf_16`` at the root, skew bounded
+at 0.15 ns and a sink slew aim of 0.25 ns at ss, which keeps the leaves under
+the 150 ps clock slew limit at tt.
 
 The SRAMs give their read data after the falling edge of ``clk``, and the
 fetch-buffer flops take them at the next rising edge, half a cycle later.
 The ``clk0`` pins of the ten SRAMs and the fetch-buffer flops (every instance
 under ``u_fetch_buffer``, most of them behind the block clock gates) must
-therefore see ``clk`` within 0.3 ns of each other at every corner.
-``make clock-report`` measures it on the final DEF and SPEF.
+therefore see ``clk`` within 0.3 ns of each other at every corner. Left to
+the tree builder, the SRAM pins sat at the ends of its longest branches and
+spread by 0.77 ns at ss (w02). ``flow/cts.tcl`` therefore builds them apart:
+
+* Before the tree is built, the ten ``clk0`` pins are taken off the clock
+  net, found by their master.
+* After it, the median ``clk`` arrival at the fetch-buffer flops is measured
+  at ss on the placement's wire estimates.
+* Each ``clk0`` pin gets its own ``clkbuf_8`` just outside its halo. The
+  buffer's input joins the ungated tree (every net reached from the ``clk``
+  port through buffers alone) at the net whose arrival plus the buffer's
+  delay comes nearest the median, among nets driven within 400 um of the pin.
+  The choice is made again with the measured delay, up to six times, the
+  reach doubling after three, and the best tap is kept.
+* ``build/ifu/reports/cts_sram_balance.txt`` lists each tap and the error.
+
+At the clock-tree stage all ten pins come within 0.05 ns of the median (run
+r15). After routing the gated fetch-buffer subtrees move by up to 0.4 ns at
+ss, so the spread measured by ``make clock-report`` on the extracted layout is
+larger (see Results).
 
 Before the tree is built, every net between a port and its one buffer is
 set ``dont_touch``. Repair had otherwise taken out the buffer behind
@@ -66,28 +86,56 @@ carries the chip's supply. The global router's capacity is cut by 45% on
 met1, 35% on met2 and 10% on met3 and met4, which keeps room for pin access
 in the rows and at the SRAM pins.
 
-* Antennas are repaired on the global routes with a margin of 90%. The
-  router's own check reads a net with a diode as far safer than the
-  sign-off check does (a met4 ratio of 192 against 717 on one input net),
-  and with the usual margin of 30% sign-off still found 78 nets over the
-  limit, most of them into SRAM pins, whose run-time LEF gives 0.06 um2 of
-  gate. At 90% the repair adds load gates where diodes would not do.
 * The detailed route runs to zero violations.
 * Repair then works on the extracted wires (``tools/route_repair.tcl``),
   because the global routes take some nets the long way round the crowded
   channel, and only the routed wires price that. Each round of sizing and
   buffering is routed again and taken back if it loses slack or adds
-  violations. Repair on the global routes was dropped after r01, where the
-  incremental route took the new buffers round the same detours.
+  violations. It aims at 0.15 ns of setup and 0.1 ns of hold, since the
+  antenna stage and the fill that follow cost up to 0.08 ns (r13).
+* The repaired database is saved as ``5_3_repaired.odb``, and the antenna
+  stage (``flow/antenna.tcl``) starts from it.
 
-The channel between the macro rows carries only met1 and met3 along it, about
-1,000 free tracks over its 274 um once the met1 rails are taken off. The
-netlist of r06 and r07 needs 966 nets across the cut at x = 483 um, where
-bank 0 ends and the west gap opens, and r01 found a similar load at the east
-gap. The global router takes what does not fit through the die's south
-margin. That costs slack on long nets and, for a clock net, skew (runs r01 to
-r06). Spreading the north pins over the gaps by group moved the crowding to
-another gap (r02).
+The channel between the macro rows carries only met1 and met3 along it
+(1,208 tracks across a column, of which global routing keeps 45% of met1 for
+pin access). ``make channel-demand`` counts the nets across each macro
+column's edge by unit. At the hottest cut, the east gap where the aligner
+output logic and the issue queue meet, 74% of the tracks are needed (r14),
+and that has not been brought lower by any pin plan (run record r11).
+
+Antennas
+--------
+
+The router's own antenna check and sign-off's disagree in three places:
+it passes long met4 runs into SRAM inputs (whose run-time LEF gives 0.06 um2
+of gate) up to 9% over sign-off's side-area ratio, it counts a port pin as a
+guard on the net behind it, and it passes tie nets that sign-off fails by a
+factor of four. The flow therefore cures the causes before routing:
+
+* Every port-0 input of every SRAM gets a ``buf_2`` just outside the halo in
+  front of its pin, kept with its short net. The long run ends on a standard
+  cell, and the edge at the macro pin gets sharper.
+* Each tied-off port-1 pin (``csb1``, ``addr1``) gets its own tie cell and a
+  ``buf_4`` in the nearest rows past a macro edge that the core does not
+  share.
+* Every input port keeps a buffer at its pin, placed there again after repair
+  where repair had replaced it.
+* The remaining faults are repaired with diodes at a margin of 50% of the
+  router's ratio, on the global routes and again after the routed repair,
+  and where diodes are not enough by bridges to another layer next to the
+  gate. No gate with an open output is added as antenna load.
+
+Test enables and reset
+----------------------
+
+``scan_mode`` is constant in both modes, so the timer gives its net no slew
+and repair leaves it alone. Placement lifts the constant while the design
+rules are repaired, so the net gets a tree of seven buffers along the
+channel, and then keeps that tree ``dont_touch``, since the routed repair
+otherwise takes the buffers out again (r14). ``axi_rready`` is the ``clk``
+side's reset, which scan mode takes straight from ``rst_n`` past the
+synchronizer, so its port buffer gets its own branch from the root of the
+reset tree, next to the pin.
 
 Final stage
 -----------

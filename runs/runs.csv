@@ -27,3 +27,7 @@ dispatcher lanes west and middle,r11,global route (failed),n/a,n/a,n/a,1613 nets
 2.5:1 die and pin placer's choice,r12,route,0.020,0.000,0.032,0,0,419392
 pin groups by interface,r13,route,-0.074,-0.076,0.064,0,0,422782
 repeater at every SRAM input,r14,route,0.065,0.000,0.018,0,0,422697
+kept port buffers and test-enable tree,r15,route,0.273,0.000,0.095,0,0,422697
+per-pin port-1 ties (antenna stage failed),r16,route (failed),n/a,n/a,n/a,0,n/a,422697
+port-1 ties and input buffers at the pins,r17,route,0.023,0.000,0.098,0,0,422697
+third whole sign-off,w03,signoff,see record,0,see record,n/a,0,422697
