@@ -1,0 +1,118 @@
+--- a/rtl/ifu.sv
++++ b/rtl/ifu.sv
+@@ -146,6 +146,7 @@
+   logic          queue_flush;
+   logic          queue_discard;
+   logic          queue_full;
++  logic          credit_short;
+   logic [7:0]    q_slot_valid;
+   logic [255:0]  q_slot_insn;
+   logic [23:1]   q_pc;
+@@ -266,6 +267,7 @@
+     .head_pred_target (head_pred_target),
+     .run              (run),
+     .queue_full       (queue_full),
++    .credit_short     (credit_short),
+     .loop_en          (loop_en),
+     .btb_en           (btb_en),
+     .flush_go         (flush_go),
+@@ -324,6 +326,7 @@
+     .dsp_loop_end       (dsp_loop_end),
+     .dsp_error          (dsp_error),
+     .dsp_credit         (dsp_credit),
++    .credit_short       (credit_short),
+     .st_queued          (st_queued),
+     .st_credits_in_hand (st_credits_in_hand),
+     .st_credits         (st_credits),
+--- a/rtl/ifu_aligner.sv
++++ b/rtl/ifu_aligner.sv
+@@ -14,6 +14,7 @@
+   // CONTROL
+   input  logic               run,
+   input  logic               queue_full,
++  input  logic               credit_short,     // fewer than two credits in hand, registered
+   input  logic               loop_en,
+   input  logic               btb_en,
+   input  logic               flush_go,
+@@ -147,7 +148,7 @@
+   assign reach_two = |next[23:17];
+   assign filled_ok = window_filled[0] & (~reach_one | window_filled[1]) & (~reach_two | window_filled[2]);
+   assign error_packet = window_error[0] | (reach_one & window_error[1]) | (reach_two & window_error[2]);
+-  assign issue = run & ~queue_full & filled_ok;
++  assign issue = run & ~queue_full & filled_ok & ~(q_loop_end & credit_short);
+   assign issue_error = issue & error_packet;
+   assign switch_stream = issue & (delay_q == 3'd1);
+   assign target_pending = (delay_q != 3'd0);
+--- a/rtl/ifu_issue_queue.sv
++++ b/rtl/ifu_issue_queue.sv
+@@ -35,6 +35,9 @@
+   output logic          dsp_error,
+   input  logic          dsp_credit,
+ 
++  // ALIGNER
++  output logic          credit_short,
++
+   // STATUS
+   output logic [2:0]    st_queued,
+   output logic [3:0]    st_credits_in_hand,
+@@ -65,6 +68,8 @@
+   logic             head_valid_q;
+   logic             full_q;
+   logic [2:0]       credit_q;
++  logic             credit_return_q;           // dsp_credit, one cycle late
++  logic             credit_short_q;            // fewer than two credits in hand
+ 
+   logic [DEPTH-1:0] tail;
+   logic [DEPTH-1:0] head_d;
+@@ -72,9 +77,12 @@
+   logic [DEPTH-1:0] push;
+   logic [DEPTH-1:0] valid_d;
+   logic             send;
++  logic [2:0]       credit_d;
++  logic [2:0]       queued_d;
+ 
+   assign send = head_valid_q & (credit_q != 3'd0);
+   assign full = full_q;
++  assign credit_short = credit_short_q;
+ 
+   always_comb begin
+     for (int i = 0; i < DEPTH; i++) begin
+@@ -153,6 +161,18 @@
+     end
+   end
+ 
++  // CREDITS IN HAND
++  // The aligner reads the comparison from a flop, because it sits in the aligner's one-cycle loop. The
++  // flop takes the count and the queue as they will be at the start of the next cycle.
++  assign credit_d = credit_q - 3'(send) + 3'(credit_return_q);
++
++  always_comb begin
++    queued_d = '0;
++    for (int i = 0; i < DEPTH; i++) begin
++      queued_d = queued_d + 3'(valid_d[i]);
++    end
++  end
++
+   // REGISTERS
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -160,13 +180,17 @@
+       valid_q <= '0;
+       head_valid_q <= 1'b0;
+       full_q <= 1'b0;
+-      credit_q <= 3'd4;
++      credit_q <= 3'd3;
++      credit_return_q <= 1'b0;
++      credit_short_q <= 1'b0;
+     end else begin
+       head_q <= head_d;
+       valid_q <= valid_d;
+       head_valid_q <= |(valid_d & head_d);
+       full_q <= &valid_d;
+-      credit_q <= credit_q - 3'(send) + 3'(dsp_credit);
++      credit_q <= credit_d;
++      credit_return_q <= dsp_credit;
++      credit_short_q <= {1'b0, credit_d} < {1'b0, queued_d} + 4'd2;
+     end
+   end
+ 
