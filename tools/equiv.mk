@@ -32,21 +32,22 @@ EQUIV_COMMA := ,
 EQUIV_SPACE := $() $()
 equiv_list = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(1)))
 
-# $(call equivalence,netlist,folder) writes the reference, a copy of the netlist and the job into the folder
-# and runs the proof there, leaving the exit code in exit_code. The checker refuses paths through a
+# $(call equivalence,netlist,folder[,rtl files,stages]) writes the reference, a copy of the netlist and the job
+# into the folder and runs the proof there, leaving the exit code in exit_code. The RTL and the synthesis
+# stages are the design's own unless given. The checker refuses paths through a
 # symbolic link (build/ may be one) and inputs in its own folder, so it runs in the real folder with
 # every input in in/.
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTH_TOOL) ref --top $(TOP) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(addprefix -I ,$(RTL_INCLUDES)) \
-	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
+	  --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(or $(3),$(RTL_FILES)) > $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
 	@test -s $(2)/in/ref.findings || { echo "equivalence: the reference has no findings file"; exit 1; }
 	@! grep -E "^($(subst $(EQUIV_SPACE),|,$(strip $(EQUIV_REFUSED_FINDINGS)))) " $(2)/in/ref.findings \
 	  || { echo "equivalence: the RTL has the findings above (see $(2)/in/ref.findings)"; exit 1; }
 	tclsh tools/equiv_netlist.tcl $(1) $(2)/in/net.v $(TOP) $(EQUIV_REMOVED_PORTS)
-	@test -d $(EQUIV_STAGES) || { echo "equivalence: $(EQUIV_STAGES) is missing, so synthesis must be run again"; exit 1; }
-	cp -r $(EQUIV_STAGES) $(2)/in/stages
+	@test -d $(or $(4),$(EQUIV_STAGES)) || { echo "equivalence: $(or $(4),$(EQUIV_STAGES)) is missing, so synthesis must be run again"; exit 1; }
+	cp -r $(or $(4),$(EQUIV_STAGES)) $(2)/in/stages
 	sed -e "s|@TOP@|$(TOP)|" \
 	  -e "s|@LIBS@|$(call equiv_list,$(patsubst %,'%',$(EQUIV_LIBS)))|" \
 	  -e "s|@CLOCKS@|$(call equiv_list,$(patsubst %,'%',$(EQUIV_CLOCKS)))|" \
@@ -57,7 +58,7 @@ define equivalence
 	@grep -q "Verdict:" $(2)/run.log || { tail -n 20 $(2)/run.log; echo "equivalence: no verdict in $(2)/run.log"; exit 1; }
 endef
 
-.PHONY: FORCE equiv equiv-selftest
+.PHONY: FORCE equiv equiv-selftest equiv-eco
 
 # PROOF
 # The proof is redone when the hash of its inputs or settings changes. Only exit 0 passes, because exit 2
@@ -94,3 +95,14 @@ equiv-selftest: $(EQUIV_DIR)/passed
 	  echo "equiv selftest: 0 passed, 1 failed (exit $$(cat $(EQUIV_FAULT_DIR)/exit_code), expected 1 naming $$instance)"; \
 	  exit 1; \
 	fi
+
+# ECO
+# The ECO's netlist against the patched RTL, with the stages of the patched RTL's synthesis. The caller
+# names all four (eco/layout.mk does).
+equiv-eco:
+	@test -n "$(EQUIV_ECO_NETLIST)" && test -n "$(EQUIV_ECO_RTL)" && test -n "$(EQUIV_ECO_STAGES)" && test -n "$(EQUIV_ECO_DIR)" \
+	  || { echo "equivalence: EQUIV_ECO_NETLIST, EQUIV_ECO_RTL, EQUIV_ECO_STAGES and EQUIV_ECO_DIR must be set"; exit 1; }
+	$(call equivalence,$(EQUIV_ECO_NETLIST),$(EQUIV_ECO_DIR),$(EQUIV_ECO_RTL),$(EQUIV_ECO_STAGES))
+	@test "$$(cat $(EQUIV_ECO_DIR)/exit_code)" = 0 && grep -q "Verdict: EQUIVALENT (exit 0)" $(EQUIV_ECO_DIR)/run.log \
+	  || { grep -h "Verdict:\|diagnosis:\|suspect:" $(EQUIV_ECO_DIR)/run.log | head -n 20; exit 1; }
+	@grep -h "Verdict:" $(EQUIV_ECO_DIR)/run.log
