@@ -55,80 +55,39 @@
    // STATUS
    output logic [2:0]    st_queued,
    output logic [3:0]    st_credits_in_hand,
-@@ -65,6 +68,8 @@
+@@ -65,6 +68,7 @@
    logic             head_valid_q;
    logic             full_q;
    logic [2:0]       credit_q;
 +  logic             credit_return_q;           // dsp_credit, one cycle late
-+  logic             credit_short_q;            // fewer than two credits in hand
  
    logic [DEPTH-1:0] tail;
    logic [DEPTH-1:0] head_d;
-@@ -72,9 +77,11 @@
-   logic [DEPTH-1:0] push;
-   logic [DEPTH-1:0] valid_d;
-   logic             send;
-+  logic [2:0]       credit_d;
- 
-   assign send = head_valid_q & (credit_q != 3'd0);
-   assign full = full_q;
-+  assign credit_short = credit_short_q;
- 
-   always_comb begin
-     for (int i = 0; i < DEPTH; i++) begin
-@@ -153,6 +160,35 @@
-     end
-   end
- 
-+  // CREDITS IN HAND
-+  // The aligner reads the comparison from a flop, because it sits in the aligner's one-cycle loop. The
-+  // flop takes the count and the queue as they will be at the start of the next cycle. The aligner's
-+  // write comes late, so the comparison is made for both of its outcomes and the write selects one.
-+  logic [DEPTH-1:0] held;                      // entries that stay, the write aside
-+  logic [2:0]       held_count;
-+  logic             write_kept;                // a write now would stay queued
-+  logic             short_without;
-+  logic             short_with;
-+
-+  assign credit_d = credit_q - 3'(send) + 3'(credit_return_q);
-+
-+  always_comb begin
-+    held = valid_q & ~pop;
-+    if (flush) begin
-+      held = '0;
-+    end else if (discard) begin
-+      held = valid_q & ~pop & keep;
-+    end
-+    held_count = '0;
-+    for (int i = 0; i < DEPTH; i++) begin
-+      held_count = held_count + 3'(held[i]);
-+    end
-+  end
-+
-+  assign write_kept = ~flush & (~discard | keep_new);
-+  assign short_without = {1'b0, credit_d} < {1'b0, held_count} + 4'd2;
-+  assign short_with = {1'b0, credit_d} < {1'b0, held_count} + 4'd3;
-+
-   // REGISTERS
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -160,13 +196,17 @@
+@@ -160,13 +164,15 @@
        valid_q <= '0;
        head_valid_q <= 1'b0;
        full_q <= 1'b0;
 -      credit_q <= 3'd4;
 +      credit_q <= 3'd3;
 +      credit_return_q <= 1'b0;
-+      credit_short_q <= 1'b0;
      end else begin
        head_q <= head_d;
        valid_q <= valid_d;
        head_valid_q <= |(valid_d & head_d);
        full_q <= &valid_d;
 -      credit_q <= credit_q - 3'(send) + 3'(dsp_credit);
-+      credit_q <= credit_d;
++      credit_q <= credit_q - 3'(send) + 3'(credit_return_q);
 +      credit_return_q <= dsp_credit;
-+      credit_short_q <= (write & write_kept) ? short_with : short_without;
      end
    end
  
+@@ -263,4 +269,9 @@
+   assign ev_packet = send;
+   assign ev_credit_stall = head_valid_q & (credit_q == 3'd0);
+ 
++  // CREDITS IN HAND FOR THE ALIGNER
++  // Fewer than two. The comparison reads registers only, so it settles early in the aligner's one-cycle
++  // loop and meets the late loop-end decision in a single gate.
++  assign credit_short = {1'b0, credit_q} < {1'b0, queued} + 4'd2;
++
+ endmodule
