@@ -1,0 +1,31 @@
+source flow/setup.tcl
+
+# Setup arrival and slack of every net's driver in the base, at the slow corner on its own extraction.
+read_db $::env(ECO_BASE)/6_final.odb
+read_liberty $slow_lib
+read_liberty $sram_lib
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_spef $::env(ECO_BASE)/spef/ss_100C_1v60.spef
+
+set out [open $::env(ECO_TIMING) w]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max]
+    set slack [get_property $pin slack_max]
+    if {$arrival ne "" && $slack ne "" && [string is double $arrival] && [string is double $slack]} {
+      puts $out "[string map {\\ ""} [$net getName]] $arrival $slack"
+    }
+  }
+}
+close $out
