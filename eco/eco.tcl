@@ -19,6 +19,13 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# CELLS FOR REPAIR
+# As in the base's route.
+set_dont_use {
+  sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+}
+
 # NAMES
 # The edits name cells and nets as the netlist does, without the database's escapes.
 proc plain {name} {
@@ -86,9 +93,10 @@ proc is_tie {inst} {
   return [expr {[[$inst getMaster] getName] eq $::tie_master}]
 }
 
-# CLOCK PORT BEHIND A CLOCK PIN
-# Through buffers, inverters and clock gates, as the scan stitch traces it.
-proc clock_port {iterm} {
+# CLOCK BEHIND A CLOCK PIN
+# The port, through buffers, inverters and clock gates, as the scan stitch traces it. With gates set,
+# the trace stops at the first clock gate and names it, so that a new flop joins an ungated leaf.
+proc clock_port {iterm {gates 0}} {
   for {set step 0} {$step < 100} {incr step} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -103,6 +111,9 @@ proc clock_port {iterm} {
     foreach other [$net getITerms] {
       if {[$other getIoType] eq "OUTPUT"} {
         set inst [$other getInst]
+        if {$gates && [string match *dlclkp* [[$inst getMaster] getName]]} {
+          return [$inst getName]
+        }
         set clock_input [$inst findITerm CLK]
         if {$clock_input eq "NULL"} {
           set clock_input [$inst findITerm A]
@@ -215,7 +226,6 @@ foreach line [split [read $edits_file] \n] {
           set near [find_inst $value]
           connect $inst CLK [[$near findITerm CLK] getNet]
           connect $inst SCE [[$near findITerm SCE] getNet]
-          dict set desired $name [centre $near]
         } else {
           connect $inst $key [find_net $value]
         }
@@ -299,6 +309,7 @@ foreach inst $created {
     if {$count == 0} {
       error "eco: no placed cell shares a net with $name"
     }
+    # clock and scan nets aside
     set x [expr {$x_sum / $count}]
     set y [expr {$y_sum / $count}]
   }
@@ -351,6 +362,12 @@ foreach inst $created {
   }
 }
 puts "eco: [llength $used_spares] spare cells used, [llength $placed_new] new cells placed"
+foreach inst $placed_new {
+  set ::eco_cell([$inst getId]) 1
+}
+foreach entry $used_spares {
+  set ::eco_cell([[find_inst [lindex $entry 1]] getId]) 1
+}
 
 # PLACEMENT
 # Only the new cells move. Every other cell is locked for the legalizer and gets its status back after.
@@ -372,7 +389,8 @@ foreach {inst status} $statuses {
 check_placement -verbose
 
 # CLOCK LEAVES
-# A new flop that took no spare joins the leaf net of the nearest flop of its own clock.
+# A new flop that took no spare joins the leaf net of the nearest flop of its own clock, behind the same
+# clock gate or none.
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL" && [lsearch -exact $registers $inst] < 0} {
@@ -384,7 +402,7 @@ foreach inst $placed_new {
   if {[lsearch -exact $registers $inst] < 0 && [dict get $kind [$inst getName]] ne "replace"} {
     continue
   }
-  set port [clock_port [$inst findITerm CLK]]
+  set port [clock_port [$inst findITerm CLK] 1]
   lassign [centre $inst] x y
   set best ""
   set best_distance ""
@@ -392,7 +410,7 @@ foreach inst $placed_new {
     lassign [centre $flop] flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      if {[clock_port [$flop findITerm CLK]] eq $port} {
+      if {[clock_port [$flop findITerm CLK] 1] eq $port} {
         set best $flop
         set best_distance $distance
       }
@@ -406,8 +424,8 @@ foreach inst $placed_new {
 }
 
 # SCAN CHAINS
-# A new register goes into the chain of the nearest flop of its clock, right behind it, and never
-# behind a synchronizer stage.
+# A new register goes into the chain of the nearest flop on the same clock, gated or not, right behind
+# it, and never behind a synchronizer stage.
 set chains [dict create]
 set list_in [open $base_dir/scan_chains.txt]
 foreach line [split [read $list_in] \n] {
@@ -435,7 +453,7 @@ foreach name $removed {
 }
 set stitched {}
 foreach inst $registers {
-  set port [clock_port [$inst findITerm CLK]]
+  set port [clock_port [$inst findITerm CLK] 1]
   lassign [centre $inst] x y
   set best ""
   set best_distance ""
@@ -448,7 +466,7 @@ foreach inst $registers {
       lassign [centre $flop] flop_x flop_y
       set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        if {[clock_port [$flop findITerm CLK]] eq $port} {
+        if {[clock_port [$flop findITerm CLK] 1] eq $port} {
           set best [list $chain $member]
           set best_distance $distance
         }
@@ -488,6 +506,61 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $list_out
+
+# REPAIR OF THE TOUCHED NETS
+# Slew and load are repaired on the nets that the ECO touched alone. Every other cell and net is held
+# for the repair, so that the base's own repairs stay as they are, and the holds are taken off after.
+estimate_parasitics -placement
+set held {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![info exists ::eco_cell([$inst getId])]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  set hold [expr {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] eq "CLOCK"} {
+      set hold 1
+    }
+  }
+  if {$hold && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set before [llength [$block getInsts]]
+repair_design
+foreach object $held {
+  $object setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+  if {![info exists ::base_place([$inst getId])] && ![info exists ::eco_cell([$inst getId])]} {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+    set ::eco_cell([$inst getId]) 1
+  }
+}
+puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
+
+# The new buffers are legalized with every other cell locked.
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[info exists ::base_place([$inst getId])] || [lsearch -exact $new_names [$inst getName]] >= 0} {
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
+      lappend statuses $inst $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
 
 # ROUTING
 # Wires of every net whose pins changed are taken out and routed again. Nets left with no pins go.
