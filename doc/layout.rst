@@ -164,3 +164,64 @@ Not checked
 * DRC, LVS, static IR drop and power, which sign-off runs on the GDS.
 * Equivalence of the final netlist, which now has clock tree and repair
   cells.
+
+Functional ECO
+--------------
+
+The ECO revision (specification section "Revision for the next dispatcher
+stepping") is carried into the base's routed database rather than laid out
+again, so that the base and the revision share every cell and wire that the
+change does not touch. The RTL change is the patch ``eco/rtl.patch``, which
+``eco/source.mk`` applies to a copy of the sources under ``build/eco/src``.
+The stage is ``eco/layout.mk`` with ``eco/eco_patch.py``, ``eco/eco.tcl`` and
+``eco/base_timing.tcl``, and it writes to ``build/eco/layout``:
+
+======================= ====================================================
+target                  result
+======================= ====================================================
+``make eco``            ``5_route.odb`` of the ECO, then the flow's own
+                        ``final`` and ``gds`` stages on that folder
+``make eco-views``      the hand-off views of the ECO layout
+``make eco-equiv``      the ECO netlist proved against the patched RTL
+``make eco-edits``      the list of logic edits alone
+======================= ====================================================
+
+Each step has a content stamp, as in ``flow/flow.mk``, so the stage is redone
+when the base, the patches or the scripts change. ``ECO_BASE`` names the base
+folder (``build/ifu`` by default), which must hold ``5_route.odb``,
+``5_route.def``, ``6_final.v``, ``6_final.odb``, ``spef/``, ``views/`` and
+``scan_chains.txt``, for example ``make eco ECO_BASE=build/r12``. Every object
+is found by name or by query, so the stage runs on a later base as it is.
+
+The steps:
+
+1. The patched RTL is synthesized with the base's script and settings.
+2. The base's routed netlist and the new one are simulated on the same
+   random values of their ports and registers, paired by name. Where a
+   register input, clock-gate enable, macro input or output differs, one net
+   of the base is mended at a time: its loads move to an existing net, to one
+   new gate of that net and another, or to the new netlist's cone of the
+   value that it needs. The choice that fits the net's slack in the base
+   comes first, then the one with the fewest cells. Gates left without loads
+   are swept. A register whose reset value changes is replaced by a flop of
+   the other kind on the same nets.
+3. New cells are placed where their pins are. An idle cell of the same
+   family and at least the same drive within 50 um takes a gate's place
+   instead. Every base cell is locked while the new cells are legalized.
+4. A new flop joins the leaf net of the nearest flop on the same clock,
+   gated or not, so no clock buffer is added. It goes into the scan chain
+   right behind the nearest flop on such a leaf, and the chain list is
+   rewritten.
+5. A new gate whose output net spans over 40 um takes the next drive of its
+   family, and slew and load are repaired on the touched nets alone, with
+   every other cell and net held and a fifth of each limit kept in hand.
+6. The wires of every touched net are taken out, the global route is
+   updated and the detailed route finishes them and cures their antennas.
+   ``repair_antennas`` is not used, because on a database read back from
+   disk it takes every net as newly routed (3,040 diodes in a trial).
+7. The flow's final stage writes the netlist, fill, DEF, the SPEF of each
+   corner and the GDS, and ``flow/views.tcl`` the views.
+
+The clock tree, macros, pins, outline and power grid are left as they are,
+and ``signoff/ifu_eco.toml`` checks them against the base's routed DEF. Run
+e01 in ``runs/`` is the first use, on r09.

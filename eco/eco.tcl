@@ -41,6 +41,11 @@ foreach net [$block getNets] {
   set ::net_by_name([plain [$net getName]]) $net
 }
 
+# New cells take the base's escapes, without which a DEF reader takes a bracket for a bus bit.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc find_inst {name} {
   if {![info exists ::inst_by_name($name)]} {
     error "eco: no cell $name in the base"
@@ -203,7 +208,7 @@ foreach line [split [read $edits_file] \n] {
         touch $net
       }
       odb::dbInst_destroy $old
-      set inst [odb::dbInst_create $block [$db findMaster $master_name] $new_name]
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $new_name]]
       foreach {pin net} $connections {
         if {$pin in {RESET_B SET_B}} {
           set pin [expr {[$inst findITerm RESET_B] ne "NULL" ? "RESET_B" : "SET_B"}]
@@ -218,7 +223,7 @@ foreach line [split [read $edits_file] \n] {
     register {
       set name [lindex $words 1]
       set master_name [lindex $words 2]
-      set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
       set ::inst_by_name($name) $inst
       foreach word [lrange $words 3 end] {
         lassign [split $word =] key value
@@ -236,7 +241,7 @@ foreach line [split [read $edits_file] \n] {
     }
     cell {
       set name [lindex $words 1]
-      set inst [odb::dbInst_create $block [$db findMaster [lindex $words 2]] $name]
+      set inst [odb::dbInst_create $block [$db findMaster [lindex $words 2]] [db_name $name]]
       set ::inst_by_name($name) $inst
       foreach word [lrange $words 3 end] {
         lassign [split $word =] pin value
@@ -284,7 +289,7 @@ set spare_reach [expr {50 * $dbu}]
 set placed_new {}
 set used_spares {}
 foreach inst $created {
-  set name [$inst getName]
+  set name [plain [$inst getName]]
   if {[dict exists $desired $name]} {
     lassign [dict get $desired $name] x y
   } else {
@@ -351,7 +356,7 @@ foreach inst $created {
     }
     lappend used_spares [list [$best getName] $name [expr {$best_distance / double($dbu)}]]
     if {[dict get $kind $name] ne "cell"} {
-      $best rename $name
+      $best rename [db_name $name]
     }
     set ::inst_by_name($name) $best
     set registers [lmap register $registers {expr {$register eq $inst ? $best : $register}}]
@@ -359,6 +364,36 @@ foreach inst $created {
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     $inst setPlacementStatus PLACED
     lappend placed_new $inst
+  }
+}
+# New cells that feed each other are drawn together, since each was placed before the next one stood.
+foreach pass {1 2 3} {
+  foreach inst $placed_new {
+    if {[dict get $kind [plain [$inst getName]]] eq "replace"} {
+      continue
+    }
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && [$other_inst isPlaced]} {
+          lassign [centre $other_inst] other_x other_y
+          incr x_sum $other_x
+          incr y_sum $other_y
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$x_sum / $count - [[$inst getMaster] getWidth] / 2}] \
+        [expr {$y_sum / $count - [[$inst getMaster] getHeight] / 2}]
+    }
   }
 }
 puts "eco: [llength $used_spares] spare cells used, [llength $placed_new] new cells placed"
@@ -399,7 +434,7 @@ foreach inst [$block getInsts] {
 }
 set clock_moves {}
 foreach inst $placed_new {
-  if {[lsearch -exact $registers $inst] < 0 && [dict get $kind [$inst getName]] ne "replace"} {
+  if {[lsearch -exact $registers $inst] < 0 && [dict get $kind [plain [$inst getName]]] ne "replace"} {
     continue
   }
   set port [clock_port [$inst findITerm CLK] 1]
@@ -507,8 +542,34 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $list_out
 
+# DRIVE OF THE NEW CELLS
+# A new gate whose output net spans over 40 um takes the next drive of its family, because the repair's
+# estimate on placement left a nor2_1 over such a net at 0.88 ns of slew after routing.
+set upsized 0
+foreach inst $placed_new {
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [[$iterm getNet] getTermBBox]
+    if {[$box getDX] + [$box getDY] > 40 * $dbu} {
+      set stronger [$db findMaster [family $master_name]_[expr {2 * max(1, [drive $master_name])}]]
+      if {$stronger ne "NULL"} {
+        $inst swapMaster $stronger
+        incr upsized
+      }
+    }
+  }
+}
+puts "eco: $upsized new cells take a stronger drive"
+
 # REPAIR OF THE TOUCHED NETS
-# Slew and load are repaired on the nets that the ECO touched alone. Every other cell and net is held
+# Slew and load are repaired on the nets that the ECO touched alone, with a fifth of each limit kept in
+# hand, because the estimate on placement reads the new wires short. Every other cell and net is held
 # for the repair, so that the base's own repairs stay as they are, and the holds are taken off after.
 estimate_parasitics -placement
 set held {}
@@ -531,7 +592,7 @@ foreach net [$block getNets] {
   }
 }
 set before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 foreach object $held {
   $object setDoNotTouch 0
 }

@@ -21,8 +21,8 @@ gds = "$layout/6_final.gds"
 start = "$base/5_route.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-except = ["u_issue_queue.credit_q*", "u_issue_queue.credit_return_q*", "spare_*"]
-reason = "the ECO replaces the credit-count flops and adds the credit return register on existing clock leaves, and reconnects spare cells"
+except = ["u_issue_queue.credit_q*", "u_issue_queue.credit_return_q*"]
+reason = "the ECO replaces the credit-count flops, whose reset values change, and adds the credit return register, each on an existing clock leaf"
 
 # ECO SIZE
 [[goal]]
