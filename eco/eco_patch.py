@@ -1,17 +1,8 @@
 #!/usr/bin/env python3
-"""Finds the smallest logic change that turns a routed netlist into a new synthesized one.
-
-Both netlists are simulated on the same random values of their ports and registers, which are paired by
-name. A register input, clock-gate enable, macro input or output port whose value differs is mended at
-one net of the routed netlist at a time: the net's loads are moved to an existing net, to one new gate
-of that net and another, or to the new netlist's own cone, whichever needs the fewest cells. Gates left
-without loads are swept. The result is a list of edits for eco/eco.tcl and a summary.
-"""
 import argparse
 import heapq
 import random
 import re
-import sys
 from collections import defaultdict
 
 # LIBERTY

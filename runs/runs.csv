@@ -23,3 +23,4 @@ window-select copies,r08,route,-0.823,-119.258,0.052,n/a,0,424639
 restructured RTL,r09,route,0.243,0.000,0.042,n/a,0,419301
 second whole sign-off,w02,signoff,0.304,0.000,0.052,n/a,1,419301
 test-enable repair and o21ai_0 out,r10,route,-0.196,-8.199,0.056,n/a,n/a,n/a
+functional ECO on r09,e01,eco,-3.851,-2010.000,0.052,n/a,1,n/a
