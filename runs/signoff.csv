@@ -16,3 +16,22 @@ ifu,setup_slack_ns,0.207548
 ifu,synth_cells,31997
 ifu,timed_endpoints,38338
 ifu,wire_length_um,2.99598e+06
+ifu_eco,bench_cycles,38201
+ifu_eco,bench_loop_packets_per_kcycle,802
+ifu_eco,bench_mix_packets_per_kcycle,167
+ifu_eco,bench_packets_per_kcycle,1000
+ifu_eco,bench_short_loop_packets_per_kcycle,714
+ifu_eco,cell_area_um2,457138
+ifu_eco,core_area_um2,2.88726e+06
+ifu_eco,die_area_um2,2.96792e+06
+ifu_eco,eco_cells_added_or_moved,15
+ifu_eco,excepted_endpoints,16972
+ifu_eco,exceptions,10
+ifu_eco,hold_slack_ns,0.052207
+ifu_eco,max_delays_ns,12.5
+ifu_eco,period_ns,12.5
+ifu_eco,power_mw,93.9783
+ifu_eco,setup_slack_ns,-3.85087
+ifu_eco,synth_cells,32133
+ifu_eco,timed_endpoints,38345
+ifu_eco,wire_length_um,2.9991e+06
