@@ -21,9 +21,11 @@ foreach net [[ord::get_db_block] getNets] {
     if {$pin eq ""} {
       continue
     }
-    set arrival [get_property $pin arrival_max]
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
     set slack [get_property $pin slack_max]
-    if {$arrival ne "" && $slack ne "" && [string is double $arrival] && [string is double $slack]} {
+    if {[string is double -strict $rise] && [string is double -strict $fall] && [string is double -strict $slack]} {
+      set arrival [expr {max($rise, $fall)}]
       puts $out "[string map {\\ ""} [$net getName]] $arrival $slack"
     }
   }
