@@ -238,6 +238,70 @@ Second round
        only when a lookup of it misses, so it can never sit in both ways.
      - ``miss`` checks the ways of each set; the refill protocol model checks
        that no line is installed twice.
+   * - R1
+     - minor
+     - The die of r09 was 2707.56 x 1096.16 um, 2.47:1, because the
+       floorplan set the core to 2.5:1 and added the die margins after.
+       The outline that the parent receives is the die.
+     - The floorplan solves the die for 2.5:1 and the core follows less the
+       margins: 2726.88 x 1090.72 um, 2,974,263 um2 (goal 2,955,000 to
+       2,985,000), 46.4% before placement. The floorplan check holds the
+       aspect within one site.
+     - ``make check-floorplan`` (outline item) and its self test on a die
+       20 um narrower; sign-off goal ``die_area_um2`` in run w04.
+   * - R2
+     - serious
+     - The channel's horizontal tracks bind: 2,055 nets against 1,561
+       tracks at the east gap made r10's global route fail, and small
+       placement changes moved setup by tenths of a nanosecond.
+     - Demand per column cut measured by unit (``make channel-demand``).
+       The aligner's output logic and the issue queue make the hottest cut
+       wherever they sit. Pins are grouped by interface. Four other pin
+       plans and unit regions moved the hot cut or failed (record r11). The
+       hottest cut stays at 74%, so the margin is not reached, and the row
+       stands in the pending list.
+     - Records r11 and r13 (demand before and after); open.
+   * - R3
+     - serious
+     - The stock tree put the SRAM ``clk0`` pins at the ends of its branches:
+       0.766 ns spread against the fetch-buffer flops at ss (w02, limit
+       0.3 ns), and 157.6 ps clock slew at tt.
+     - SRAM ``clk0`` pins taken off before the tree is built and each hung
+       on its own buffer at the tree net whose arrival matches the
+       fetch-buffer median; sink slew aim of 0.25 ns at ss. At the tree all
+       ten SRAMs lie within 0.05 ns of the median, and the clock slew at tt
+       is 126.4 ps. Once routed the spread is 0.661 ns at ss and 0.371 ns at
+       tt (0.203 ns at ff), so the row stands in the pending list.
+     - ``make clock-report`` and sign-off's clock check on run w04;
+       ``cts_sram_balance.txt`` of each run; open at ss and tt.
+   * - R4
+     - minor
+     - ``scan_mode`` is constant in both modes, so repair left the clock
+       gates' test enables on one wire (11 slews up to 1.05 ns in w02), and
+       the routed repair took a built tree out again (r14).
+     - The tree is built in placement with the constant lifted and kept
+       ``dont_touch``; ``axi_rready`` gets its own branch of the reset tree
+       for the shift-mode path through the bypassed synchronizer.
+     - Sign-off's electrical check on run w04 (no test enable over the
+       limit) and its shift-mode output budget (+0.908 ns).
+   * - R5
+     - serious
+     - 28 antenna nets (long met4 runs into SRAM ``din0`` and ``addr0``) and
+       90 slews on long channel nets in w02; the router's repair added 803
+       gates with open outputs as antenna load.
+     - A repeater at every SRAM port-0 input, each port-1 pin on its own tie
+       and buffer, input buffers kept at their pins, diodes at a margin of
+       50% and bridges in an antenna stage of its own, no open-output gates.
+       Run w04 leaves 18 antenna nets (3% to 15% over sign-off's ratio) and
+       27 slews at ss, which stand in the pending list.
+     - Sign-off's antenna and electrical checks on runs w03 and w04; open.
+   * - R6
+     - minor
+     - One npc.2 fault where a repair put an ``o21ai_0`` against an
+       ``and2_0`` (w02).
+     - One free site on each side of every ``o21ai_0`` and tie cell before
+       each legalization, in placement, clock tree, route and antenna stages.
+     - Sign-off's DRC on the GDS of runs w03 and w04: clean.
    * - R7
      - minor
      - Two mutants survived the sign-off's mutants check: bit 8 of one

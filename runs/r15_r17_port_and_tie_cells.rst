@@ -47,8 +47,8 @@ and the tie search looks through buffers. r17 routed clean:
 ================================= ================ ================ ================
 figure                            r14              r15 (w03)        r17
 ================================= ================ ================ ================
-setup WNS at ss, sign-off         met              met              +0.156 ns
-hold WNS, sign-off                -0.019 ns        met              +0.053 ns
+setup WNS at ss, sign-off         met              +0.442 ns        +0.156 ns
+hold WNS, sign-off                -0.019 ns        +0.080 ns        +0.053 ns
 shift output budget               -2.498 ns        met              met
 slews over 0.75 ns at ss / tt     53 / 1           92 / 25          27 / 0
 antenna nets                      41               16               18

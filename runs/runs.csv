@@ -30,5 +30,6 @@ repeater at every SRAM input,r14,route,0.065,0.000,0.018,0,0,422697
 kept port buffers and test-enable tree,r15,route,0.273,0.000,0.095,0,0,422697
 per-pin port-1 ties (antenna stage failed),r16,route (failed),n/a,n/a,n/a,0,n/a,422697
 port-1 ties and input buffers at the pins,r17,route,0.023,0.000,0.098,0,0,422697
-third whole sign-off,w03,signoff,see record,0,see record,n/a,0,422697
+third whole sign-off,w03,signoff,0.442,0.000,0.080,n/a,0,422697
 functional ECO on r09,e01,eco,-3.851,-2010.000,0.052,n/a,1,n/a
+closing whole sign-off,w04,signoff,0.156,0.000,0.053,n/a,0,422697
