@@ -118,7 +118,7 @@ Corridors and gap mouths
 The dispatcher, redirect and update pins (403 in all) run down the three wide
 north gaps. Each gap is a soft blockage from the core edge down to the halo
 under the row, so the global placer keeps logic out and only the port buffers
-are legalized into it. The corridors are 69.24 um and 69.94 um wide between
+are legalized into it. The corridors are 75.68 um wide between
 the halos, outside the placeable area.
 
 The south gaps are open for cells. In run p03 global routing ran short of

@@ -116,8 +116,13 @@ ARPROT   3'b100    instruction, secure, privilege not marked
 Pins
 ----
 
-The block is a 2.5:1 rectangle with its long edges north and south. The pins
-stand in the gaps between the macro columns. The short edges carry no pins.
+The die is 2726.88 x 1090.72 um, a 2.5:1 rectangle with its long edges north
+and south. The pins stand in the gaps between the macro columns, grouped by
+interface as the floorplan notes table them: six of the eight dispatcher lanes
+in the east gap, the rest of the dispatcher port and the redirect in the
+middle gap, the target-buffer update in the west gap, and in the south the
+register port in the west gap and the clocks, ``rst_n``, the scan enables and
+``axi_rready`` in the middle gap. The short edges carry no pins.
 
 ======= ===================================================== ======
 edge    ports                                                 count
@@ -140,13 +145,13 @@ macros' met4 rings connect up to met5 straps over the whole block, which are
 its supply pins and join the chip's met5 power.
 
 ======= ====== ============== ========= ============================
-net     layer  width          pitch     straps (run w02)
+net     layer  width          pitch     straps (run w04)
 ======= ====== ============== ========= ============================
 vccd1   met5   1.6 um         27.2 um   39
-vssd1   met5   1.6 um         27.2 um   40
+vssd1   met5   1.6 um         27.2 um   39
 ======= ====== ============== ========= ============================
 
-The straps run east to west across the whole core, 2,687 um long. The two
+The straps run east to west across the whole core, 2,707 um long. The two
 nets alternate 13.6 um apart, with a ``vssd1`` strap outermost at the north
 and south core edges.
 
@@ -155,24 +160,24 @@ The specification holds the static drop on each rail within 3% of the
 of the chip's grid and of the block's own grid add, so the 3% is shared
 between the two levels.
 
-Sign-off run w02 gave a worst drop of 0.605 mV (0.034%) on each rail at
-92.4 mW, with each net fed as an ideal supply over its met5 pin shapes, which
+Sign-off run w04 gave a worst drop of 0.605 mV (0.034%) on ``vccd1`` and
+0.636 mV (0.035%) on ``vssd1`` at 92.4 mW (w02 gave 0.605 mV on each), with each net fed as an ideal supply over its met5 pin shapes, which
 are the straps over their whole length. Both figures are estimates, because
 the SRAM power rests on their typical-only view and 4 mW for each macro. The
-block's grid thus takes 0.034 of the 3 points, about 1% of the budget, and
+block's grid thus takes 0.035 of the 3 points, about 1% of the budget, and
 2.97% of the supply (53.4 mV) remains for the chip.
 
 For that figure to hold, the chip must provide:
 
 * A connection to every met5 strap of both nets. A strap left unconnected
   still reaches the others through the met4 straps and macro rings, but its
-  cells then draw through the block grid and the drop is larger than w02's.
+  cells then draw through the block grid and the drop is larger than w04's.
 * The supply along each strap's length. The kit has no metal above met5, so
   the chip can only meet the straps at their ends on the east and west edges,
   where each must continue into the chip's met5 or met4 ring. Fed from both
   ends only, a strap adds its own drop, about 8 mV (0.44%) at its middle by
   hand estimate: 47.9 ohms over its length (0.0285 ohm per square) and
-  1.3 mA per strap (51 mA over 39 straps), with uniform load, gives I R / 8. This is not in w02's
+  1.3 mA per strap (51 mA over 39 straps), with uniform load, gives I R / 8. This is not in w04's
   figure, and no run has fed the straps at their ends only. Counted against
   the chip, it leaves about 2.5% for the chip's grid from its supply to the
   strap ends.
@@ -215,3 +220,47 @@ register port ``apb_*``           pclk  16 ns        16 ns         24 ns
 
 The redirect inputs have the tightest budget, because the target drives the
 SRAM address pins in the same cycle.
+
+Clock latency
+-------------
+
+The chip's clock tree must allow for the block's insertion delay. The
+arrivals at the registers and SRAM clock pins of the base (run w04, on
+sign-off's parasitics, SRAMs on their typical view):
+
+====== ============== =============== ===============
+clock  ss_100C_1v60   tt_025C_1v80    ff_n40C_1v95
+====== ============== =============== ===============
+clk    3.41 to 4.57   1.87 to 2.52    1.23 to 1.63
+pclk   0.64 to 0.71   0.36 to 0.41    0.25 to 0.28
+====== ============== =============== ===============
+
+The port budgets are counted from the mean arrival at the registers, as the
+timing views and the SDC by mode express them.
+
+Revisions and views
+-------------------
+
+Two revisions are handed over, and each must be paired with its own
+dispatcher stepping:
+
+============== ============================= =================================
+revision       dispatcher stepping           build
+============== ============================= =================================
+base           current, four-entry skid      ``make views``, into
+               buffer                        ``build/ifu/handoff``
+ECO revision   next, three-entry skid        ``make eco-views``, into
+               buffer, credits a cycle later ``build/eco/layout/handoff``
+============== ============================= =================================
+
+The base on the next stepping would overflow its skid buffer, as the
+specification's section on the revision shows. Each folder holds the GDS,
+the abstract LEF, the netlist without fill, SPEF at ss, tt and ff, a Liberty
+timing model at each corner and the SDC of each mode (``func``, ``shift``).
+Every view that carries SRAM timing or power rests on the SRAMs' typical
+view and is an estimate.
+
+Neither revision is signed off (release 1.0). Not checked for integration:
+the chip-level drop with the met5 straps fed at their ends, flat timing of
+the block inside the chip, and the ECO revision's setup at ss, which misses
+by 4.3 ns in the aligner's issue decision (run e02).

@@ -27,13 +27,15 @@ d01-7, placed, estimated wires, ideal clocks    +1.513 ns
 w01, routed, extracted at ss, built clock tree  +0.690 ns
 w02, routed, extracted at ss, built clock tree  +0.918 ns
 e01, ECO revision on r09, extracted at ss       -3.258 ns
+r17, base of w04, extracted at ss               +0.875 ns
+e02, ECO revision on r17, extracted at ss       -3.385 ns
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
 issue decision. The credit comparison reads registers and settles early,
 but the loop-end net of the base was built for the queue's entry flops and
 arrives about 3 ns after the decision needs it, so the ECO on r09 misses the
-loop by 3.258 ns (run e01). A loop-end detection that runs beside the
+loop by 3.258 ns (run e01), and on the closing base by 3.385 ns (run e02). A loop-end detection that runs beside the
 instruction walk, as synthesis of the patched RTL builds it, is the open
 round for the revision.
 

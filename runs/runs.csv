@@ -33,3 +33,4 @@ port-1 ties and input buffers at the pins,r17,route,0.023,0.000,0.098,0,0,422697
 third whole sign-off,w03,signoff,0.442,0.000,0.080,n/a,0,422697
 functional ECO on r09,e01,eco,-3.851,-2010.000,0.052,n/a,1,n/a
 closing whole sign-off,w04,signoff,0.156,0.000,0.053,n/a,0,422697
+functional ECO on the closing base,e02,eco,-4.308,n/a,0.053,n/a,0,n/a

@@ -21,17 +21,17 @@ ifu_eco,bench_loop_packets_per_kcycle,802
 ifu_eco,bench_mix_packets_per_kcycle,167
 ifu_eco,bench_packets_per_kcycle,1000
 ifu_eco,bench_short_loop_packets_per_kcycle,714
-ifu_eco,cell_area_um2,457138
-ifu_eco,core_area_um2,2.88726e+06
-ifu_eco,die_area_um2,2.96792e+06
-ifu_eco,eco_cells_added_or_moved,15
-ifu_eco,excepted_endpoints,16972
+ifu_eco,cell_area_um2,447916
+ifu_eco,core_area_um2,2.89329e+06
+ifu_eco,die_area_um2,2.97426e+06
+ifu_eco,eco_cells_added_or_moved,17
+ifu_eco,excepted_endpoints,16986
 ifu_eco,exceptions,10
-ifu_eco,hold_slack_ns,0.052207
+ifu_eco,hold_slack_ns,0.053159
 ifu_eco,max_delays_ns,12.5
 ifu_eco,period_ns,12.5
-ifu_eco,power_mw,93.9783
-ifu_eco,setup_slack_ns,-3.85087
+ifu_eco,power_mw,94.0294
+ifu_eco,setup_slack_ns,-4.30767
 ifu_eco,synth_cells,32133
-ifu_eco,timed_endpoints,38345
-ifu_eco,wire_length_um,2.9991e+06
+ifu_eco,timed_endpoints,38352
+ifu_eco,wire_length_um,3.07572e+06
