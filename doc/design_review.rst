@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and got only the requirements and the plan. Each worked concrete cases through
-it and reported only faults with a failing case. A second round of cases came
-later from a reading of the plan and the requirements. Every finding below has
+The plan was checked before design work against the requirements and the
+plan alone, by working concrete cases through it, and only faults with a
+failing case are listed. A second round of cases came later from a reading of
+the plan and the requirements, and the findings of the routed layout's
+closure (R1 to R9) joined it. Every finding below has
 a fix in the specification or the floorplan, or the reason why none is needed,
 and a test or run that covers it. Test names are runs of the testbench
 (``+test=NAME``) unless another script is named.
