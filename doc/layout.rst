@@ -179,39 +179,40 @@ crossing.
 Results
 -------
 
-The frozen RTL routes with these scripts as run r09 (setup +0.243 ns at ss,
-hold +0.042 ns at ff, 45 pins over slew or load limits), and its whole
-sign-off is run w02, whose misses stand in ``signoff/pending``. The clock
-and antenna notes above still hold for it. The extracted figures of r07, the depth-7 netlist of 31,928 cells, at the
-slow and fast corners:
+The frozen RTL routes with these scripts as run r17, and its whole sign-off
+is run w04, whose misses stand in ``signoff/pending``. The figures are
+sign-off's, on the extracted layout, at the slow and fast corners:
 
 ================================ ==================== ====================
 figure                           ss_100C_1v60         ff_n40C_1v95
 ================================ ==================== ====================
-setup WNS / TNS                  -0.541 / -120.05 ns  +3.545 / 0 ns
-hold WNS                         +0.352 ns            +0.060 ns
-``clk`` arrival at the sinks     3.787 to 4.591 ns    1.348 to 1.642 ns
-``pclk`` arrival at the sinks    0.681 to 0.762 ns    0.261 to 0.294 ns
-SRAM to fetch-buffer spread      0.392 ns             0.124 ns
+setup WNS, func                  +0.156 ns            met
+hold WNS                         met                  +0.053 ns
+``clk`` arrival at the sinks     3.413 to 4.574 ns    1.233 to 1.626 ns
+``pclk`` arrival at the sinks    0.639 to 0.714 ns    0.250 to 0.280 ns
+SRAM to fetch-buffer spread      0.661 ns             0.203 ns
+port skew at the port registers  0.574 ns             0.184 ns
 ================================ ==================== ====================
 
-* The spread is 0.217 ns at tt. It misses at ss between two SRAMs, bank 2 of
-  way 1 and the tag, and the fetch-buffer flops lie between them.
-* The setup misses are the redirect inputs into the event counters and the
-  fetch control, which missed by 0.39 ns already at placement.
-* The router leaves 0 violations. Sign-off's antenna check finds 26 nets over
-  the ratio, and 67 pins stay over the 0.75 ns slew limit.
-* Cell area is 453,180 um2 in 44,393 cells, and cells, taps and macros fill
-  82.3% of the core.
-* The flow from synthesis to the views takes about 12 minutes on 8 threads,
-  10 of them in the route stage.
+* The spread is 0.371 ns at tt. At ss and tt it is set by the SRAM branches
+  and the gated fetch-buffer subtrees, which drift by up to 0.4 ns from the
+  clock-tree stage's balance once routed.
+* The clock slew at tt is 126.4 ps at worst, against 150 ps.
+* The router leaves 0 violations and its own antenna check 0 nets. Sign-off's
+  antenna check finds 18 nets over the ratio, and 27 pins stay over the
+  0.75 ns slew limit at ss (none at tt).
+* DRC, LVS, equivalence, gate-level simulation, power (92.4 mW) and IR drop
+  (0.035%) pass; the last two are estimates.
+* The flow from synthesis to the views takes about 25 minutes on 8 threads,
+  most of them in the route and antenna stages.
 
 Not checked
 -----------
 
-* DRC, LVS, static IR drop and power, which sign-off runs on the GDS.
-* Equivalence of the final netlist, which now has clock tree and repair
-  cells.
+* The channel's crossing demand on the routed layout; it is measured at
+  placement (record r11).
+* The spread and port skew at the clock-tree stage against the routed ones
+  for every sink; only the extremes are reported.
 
 Functional ECO
 --------------
