@@ -33,7 +33,14 @@ The project's scripts on the same layout: the floorplan check passes 13 of
 13 (the die's aspect among them), scan shift passes all eight chains (6,988
 flops), and the four-state reset check passes on the RTL. The clock report
 fails at ss and tt: the SRAM ``clk0`` pins and the fetch-buffer flops spread
-by 0.661 and 0.371 ns on sign-off's parasitics (0.203 ns at ff).
+by 0.661 and 0.371 ns on sign-off's parasitics (0.203 ns at ff). At ss the
+fetch-buffer flops alone span 3.86 to 4.21 ns: the ungated ``filled_q`` flops
+come first and the data flops behind the block clock gates of blocks 0 and 6
+last. Six SRAMs lie at 3.82 to 3.90 ns and the three east ones (``w0_b2``,
+``w0_b3``, ``w1_b3``) at 4.48 ns, whose shared branch was routed long. Even
+with the SRAMs moved to the middle, the gated and ungated fetch-buffer
+flops would still spread by 0.35 ns, so the balance has to reach into the
+fetch buffer's own tree, which no run has done yet.
 
 Not checked here: the channel's crossing demand was measured at placement
 (74% at the east gap, record r11), not on the routed layout.
