@@ -11,8 +11,8 @@ set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__o21ai_0] -left
 
 # ANTENNAS AFTER REPAIR
 # The routed repair leaves new antenna faults to this stage, so that they get diodes and no load gates.
-# The margin is that of the global routes (flow/route.tcl).
-set antenna_margin 50
+# The wires are final here, so the margin is kept small.
+set antenna_margin 10
 proc diode_count {block} {
   set count 0
   foreach inst [$block getInsts] {
@@ -23,12 +23,12 @@ proc diode_count {block} {
   return $count
 }
 
-# Port nets are dont_touch for the repair's sake, and are opened for the diodes alone (nine nets from
-# the ports to their buffers kept their faults in r14).
-set port_nets {}
+# Port nets and the test-enable tree are dont_touch for the repair's sake, and are opened for the
+# antenna repair alone (nine port nets kept their faults in r14, a clock-gate test enable in r18).
+set kept_nets {}
 foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && [llength [$net getBTerms]] > 0} {
-    lappend port_nets $net
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets $net
     $net setDoNotTouch 0
   }
 }
@@ -42,7 +42,7 @@ if {[diode_count $block] > $diodes_before} {
 # the gate, which is a change of wiring only.
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin $antenna_margin
 detailed_route -output_drc $report_dir/route_drc_bridges.rpt -verbose 1
-foreach net $port_nets {
+foreach net $kept_nets {
   $net setDoNotTouch 1
 }
 check_placement -verbose

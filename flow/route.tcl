@@ -31,22 +31,22 @@ report_corner_timing $report_dir/route_timing_global.txt
 # ANTENNAS
 # The long runs into the SRAM inputs end on repeaters from placement, so the rest are repaired with
 # diodes alone. Repair by load gates would add gates whose outputs drive nothing.
-# The router's own check passes met4 runs that sign-off's check puts up to 9% over the side-area ratio
-# (r13, at a margin of 30%). A margin of 90% took 9,104 diodes, and the detailed route did not close
-# under them (r12), so it works to 50%.
-set antenna_margin 50
+# The router's check and sign-off's agree once the diode has no gate area (flow/setup.tcl), so the margin
+# only covers the detailed route's detours from the global route.
+set antenna_margin 30
 
-# The nets between the ports and their buffers are dont_touch, so that repair keeps the buffers, and the
-# antenna repair would leave them as they are. They are opened for it alone.
-set port_nets {}
+# The nets between the ports and their buffers and those of the test-enable tree are dont_touch, so
+# that repair keeps them, and the antenna repair would leave them as they are. They are opened for it
+# alone.
+set kept_nets {}
 foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && [llength [$net getBTerms]] > 0} {
-    lappend port_nets $net
+  if {[$net isDoNotTouch]} {
+    lappend kept_nets $net
     $net setDoNotTouch 0
   }
 }
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin $antenna_margin
-foreach net $port_nets {
+foreach net $kept_nets {
   $net setDoNotTouch 1
 }
 check_placement -verbose

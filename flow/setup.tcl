@@ -4,7 +4,6 @@ set cells_dir $pdk_dir/libs.ref/sky130_fd_sc_hd
 set sram_dir $pdk_dir/libs.ref/sky130_sram_macros
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 set tech_lef $cells_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cells_lef $cells_dir/lef/sky130_fd_sc_hd.lef
 set slow_lib $cells_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -52,6 +51,24 @@ foreach line [split [read $in] \n] {
 }
 close $in
 write_if_changed $sram_lef [string range $text 0 end-1]
+
+# The kit's cell LEF gives the antenna diode a gate area as well as its diffusion, so every diode added by
+# antenna repair lowered the ratio that the router's check saw. Sign-off's check takes the diffusion alone,
+# and passed none of 18 nets that the router's check had passed at a margin of 50% (w04). The copy
+# leaves the diode its diffusion only.
+set cells_lef $view_dir/sky130_fd_sc_hd.lef
+set in [open $cells_dir/lef/sky130_fd_sc_hd.lef]
+set text ""
+set macro ""
+foreach line [split [read $in] \n] {
+  regexp {^MACRO (\S+)} $line -> macro
+  if {$macro eq "sky130_fd_sc_hd__diode_2" && [regexp {^\s*ANTENNAGATEAREA } $line]} {
+    continue
+  }
+  append text $line \n
+}
+close $in
+write_if_changed $cells_lef [string range $text 0 end-1]
 
 # The 0.04 ns limit on address and mask pins is met by no cell and would stop slew repair.
 set in [open $sram_dir/lib/${sram_master}_TT_1p8V_25C.lib]
