@@ -13,4 +13,7 @@ check_run -allow RCX-0572
 # too far from its target for new wires to pay; with it the same database reached -0.67 ns.
 # Antenna faults of the rounds are left to the route stage, which repairs them with diodes alone; the
 # rounds' own repair would add load gates.
-repair_routed_timing -setup_margin 0.15 -hold_margin 0.1 -all_gains -skip_antennas -repair_args -skip_pin_swap
+# Slews keep a quarter of their limit in hand for the antenna diodes that the later stage adds: without it,
+# 34 pins on diode-loaded channel nets ended over 0.75 ns at sign-off (r18).
+repair_routed_timing -setup_margin 0.15 -hold_margin 0.1 -all_gains -skip_antennas -repair_args -skip_pin_swap \
+  -design_args {-slew_margin 25}
