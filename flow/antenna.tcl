@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $build_dir/5_3_repaired.odb
+read_db $build_dir/5_4_balanced.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $func_sdc

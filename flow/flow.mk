@@ -31,7 +31,9 @@ SHIFT_INPUTS := $(BUILD_DIR)/4_place.odb flow/setup.tcl flow/check_shift.tcl $(A
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl $(ALL_SDC)
 ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl $(ALL_SDC) \
   $(POST_DETAIL_ROUTE_TCL)
-ANTENNA_INPUTS := $(BUILD_DIR)/5_3_repaired.odb flow/setup.tcl flow/corners.tcl flow/antenna.tcl $(ALL_SDC)
+BALANCE_INPUTS := $(BUILD_DIR)/5_3_repaired.odb flow/setup.tcl flow/corners.tcl flow/balance.tcl $(ALL_SDC) \
+  $(POST_DETAIL_ROUTE_TCL)
+ANTENNA_INPUTS := $(BUILD_DIR)/5_4_balanced.odb flow/setup.tcl flow/corners.tcl flow/antenna.tcl $(ALL_SDC)
 FINAL_INPUTS := $(BUILD_DIR)/5_route.odb flow/setup.tcl flow/corners.tcl flow/finish.tcl $(ALL_SDC)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/stream_gds.py
 HANDOFF_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/setup.tcl flow/views.tcl $(ALL_SDC)
@@ -51,6 +53,7 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,shift,$(SHIFT_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(CTS_ARGS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,balance,$(BALANCE_INPUTS)))
 $(eval $(call content_stamp,antenna,$(ANTENNA_INPUTS)))
 $(eval $(call content_stamp,final,$(FINAL_INPUTS)))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS)))
@@ -67,6 +70,7 @@ FORCE:
 PLACE_CHECKS := placement power_grid clocked timed
 CTS_CHECKS := placement clocked
 ROUTE_CHECKS := placement routed route_violations
+BALANCE_CHECKS := placement routed route_violations
 ANTENNA_CHECKS := placement routed route_violations antennas
 FINAL_CHECKS := placement power_grid routed route_violations antennas
 
@@ -107,8 +111,11 @@ $(BUILD_DIR)/5_cts.odb: $(STAMPS)/cts.sha
 $(BUILD_DIR)/5_3_repaired.odb: $(STAMPS)/route.sha
 	$(call layout,flow/route.tcl,$(LOGS)/5_2_route.log,$(ROUTE_CHECKS))
 
+$(BUILD_DIR)/5_4_balanced.odb: $(STAMPS)/balance.sha
+	$(call layout,flow/balance.tcl,$(LOGS)/5_3_balance.log,$(BALANCE_CHECKS))
+
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/antenna.sha
-	$(call layout,flow/antenna.tcl,$(LOGS)/5_3_antenna.log,$(ANTENNA_CHECKS))
+	$(call layout,flow/antenna.tcl,$(LOGS)/5_4_antenna.log,$(ANTENNA_CHECKS))
 
 $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb &: $(STAMPS)/final.sha
 	$(call layout,flow/finish.tcl,$(LOGS)/6_1_finish.log,$(FINAL_CHECKS))
