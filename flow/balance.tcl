@@ -21,7 +21,7 @@ set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__o21ai_0] -left
 # The SRAM clk0 pins and the fetch-buffer flops must lie within 0.3 ns of each other, and the port
 # registers within 0.5 ns of their mean arrival. Both are aimed at with a margin for the antenna diodes
 # and the later repair.
-set spread_target 0.24 ;# ns at ss, SRAM clk0 and fetch-buffer flops
+set spread_target 0.20 ;# ns at ss, SRAM clk0 and fetch-buffer flops
 set port_target 0.40 ;# ns at ss, from the mean arrival of the registers
 set tap_reach 250.0 ;# um from an element to the nearest pin of its new tap net
 set wire_delay 0.0004 ;# ns per um of new clock wire at ss, with the load it adds
@@ -284,16 +284,14 @@ foreach split $splits {
   set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
   set twin_net [odb::dbNet_create $block [$net getName]_twin]
   $twin_net setSigType CLOCK
-  set sum_x 0
-  set sum_y 0
   foreach sink $far {
     lassign $sink iterm x y
     $iterm disconnect
     $iterm connect $twin_net
-    incr sum_x $x
-    incr sum_y $y
   }
-  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  # The twin stands beside its original, so that the shared input wire stays short (placed at its loads,
+  # one twin's input reached 0.82 ns of slew in r19).
+  $twin setLocation $driver_x $driver_y
   $twin setPlacementStatus PLACED
   [$twin findITerm A] connect [$input getNet]
   [$twin findITerm X] connect $twin_net
