@@ -60,9 +60,37 @@ spread by 0.77 ns at ss (w02). ``flow/cts.tcl`` therefore builds them apart:
 * ``build/ifu/reports/cts_sram_balance.txt`` lists each tap and the error.
 
 At the clock-tree stage all ten pins come within 0.05 ns of the median (run
-r15). After routing the gated fetch-buffer subtrees move by up to 0.4 ns at
-ss, so the spread measured by ``make clock-report`` on the extracted layout is
-larger (see Results).
+r15). Once routed, the wires load some tree buffers far more than the tree
+builder's estimate, the gated fetch-buffer subtrees spread by up to 0.48 ns
+inside one gate, and the east SRAMs and the refill unit's branch arrive
+0.6 ns after the mean (r18). The balance stage (``flow/balance.tcl``) works on
+the routed database after the routed repair, on arrivals extracted at ss:
+
+* Weak tree buffers: a clock buffer whose output slew is over 0.4 ns with
+  four loads or more gets a twin on the same input, placed beside it, which
+  takes the half of its loads on the far side. A ``clkbuf_4`` or ``clkbuf_8``
+  over 0.3 ns takes the next size.
+* Branches: a branch begins at an SRAM clock buffer, a clock gate or a leaf
+  buffer, and keeps its own delay when its input moves. It is moved to
+  another net of its own domain (the ungated tree, or the subtree of its own
+  gate, so that gated flops stay behind their gate), with up to three
+  ``clkbuf_1`` delay cells behind the new tap. The choice is the one whose
+  predicted arrival (the tap's extracted arrival, 0.4 ps per um of new wire,
+  about 0.25 ns a delay cell) comes nearest the aim, within 250 um, each tap
+  net taking one new branch a round.
+* Round 1 evens out the leaves behind each fetch-buffer gate, by delay cells
+  alone, up to the latest leaf of that gate. Round 2 moves the fetch-buffer
+  gates, the SRAM buffers and the ungated leaves that hold fetch-buffer
+  flops to the median of the SRAM pins and fetch-buffer flops, and moves
+  any other branch whose registers lie over 0.4 ns from the mean arrival of
+  all registers. Round 3 only delays the early branches of the spread, never
+  past its latest sink, since taps were off by up to 0.1 ns. Each round is
+  legalized with every other cell locked, routed incrementally and
+  extracted again.
+* The routed repair then runs again, because the SRAM clocks moved by up to
+  0.4 ns against their address and read paths.
+* ``build/ifu/reports/balance.txt`` lists every change with the spread and
+  port skew before and after each round.
 
 Before the tree is built, every net between a port and its one buffer is
 set ``dont_touch``. Repair had otherwise taken out the buffer behind
@@ -93,8 +121,11 @@ in the rows and at the SRAM pins.
   buffering is routed again and taken back if it loses slack or adds
   violations. It aims at 0.15 ns of setup and 0.1 ns of hold, since the
   antenna stage and the fill that follow cost up to 0.08 ns (r13).
-* The repaired database is saved as ``5_3_repaired.odb``, and the antenna
-  stage (``flow/antenna.tcl``) starts from it.
+* The repaired database is saved as ``5_3_repaired.odb``, and the balance
+  stage (see Clock trees) starts from it. The antenna stage
+  (``flow/antenna.tcl``) starts from the balanced ``5_4_balanced.odb``.
+* The routed repair keeps a quarter of each slew limit in hand, because the
+  antenna diodes that follow load the long channel nets.
 
 The channel between the macro rows carries only met1 and met3 along it
 (1,208 tracks across a column, of which global routing keeps 45% of met1 for
@@ -106,11 +137,14 @@ and that has not been brought lower by any pin plan (run record r11).
 Antennas
 --------
 
-The router's own antenna check and sign-off's disagree in three places:
-it passes long met4 runs into SRAM inputs (whose run-time LEF gives 0.06 um2
-of gate) up to 9% over sign-off's side-area ratio, it counts a port pin as a
-guard on the net behind it, and it passes tie nets that sign-off fails by a
-factor of four. The flow therefore cures the causes before routing:
+The router's own antenna check agrees with sign-off's once both read the
+same cell views. The kit's cell LEF gives the antenna diode a gate area
+(0.4347 um2) beside its diffusion, and the platform's, which sign-off reads,
+gives it the diffusion alone. Counted as gate, every inserted diode lowered
+the net's ratio, so repair stopped one diode short, and 16 to 41 nets failed
+at sign-off in r12 to r17 (record r18). ``flow/setup.tcl`` writes a run-time
+copy of the cell LEF without the diode's gate area, and the floorplan reads
+it. The flow also cures the causes before routing:
 
 * Every port-0 input of every SRAM gets a ``buf_2`` just outside the halo in
   front of its pin, kept with its short net. The long run ends on a standard
@@ -120,10 +154,14 @@ factor of four. The flow therefore cures the causes before routing:
   share.
 * Every input port keeps a buffer at its pin, placed there again after repair
   where repair had replaced it.
-* The remaining faults are repaired with diodes at a margin of 50% of the
-  router's ratio, on the global routes and again after the routed repair,
-  and where diodes are not enough by bridges to another layer next to the
-  gate. No gate with an open output is added as antenna load.
+* The remaining faults are repaired with diodes, at a margin of 30% on the
+  global routes and of 10% on the routed wires, and where diodes are not
+  enough by bridges to another layer next to the gate. The port nets and the
+  test-enable tree, which are otherwise ``dont_touch``, are opened for it.
+  No gate with an open output is added as antenna load.
+* Ahead of the last diodes, the driver of each net whose worst pin is over
+  0.65 ns of slew at ss on the extracted wires takes the next drive of its
+  family, with the test enable's constant lifted so that its tree is seen.
 
 Test enables and reset
 ----------------------

@@ -24,11 +24,127 @@ proc diode_count {block} {
   return $count
 }
 
+# SRAM PORT 1 TIES
+# Port 1's address is tied low in the wrapper, but synthesis shares that constant with other constant
+# nets, and placement gives its own tie only to pins whose net leads back to a tie through buffers. Two
+# addr1 pins ended on one repair-buffered net of 1.1 mm at 0.79 ns of slew at sign-off (r20), which the
+# router's timer, reading the net as a constant, gave no slew. Every addr1 pin not yet on a tie of its own
+# gets one here, with a buffer, in the rows past the nearest macro edge that the core does not share.
+# The buffer is a buf_8, because from the channel side a wire round the macro to a pin on its outer
+# edge reached 0.77 ns of slew behind a buf_4 (r22).
+set tie_buffer_master sky130_fd_sc_hd__buf_8
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set step [expr {round(($macro_halo + 5.0) * $dbu)}]
+set new_ties {}
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin_name [[$iterm getMTerm] getName]
+    if {![string match addr1* $pin_name] || $net eq "NULL" || [string match *_tie_pin [$net getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach {side distance open} [list \
+      west [expr {$pin_x - [$box xMin]}] [expr {[$box xMin] - $step > [$core xMin]}] \
+      east [expr {[$box xMax] - $pin_x}] [expr {[$box xMax] + $step < [$core xMax]}] \
+      south [expr {$pin_y - [$box yMin]}] [expr {[$box yMin] - $step > [$core yMin]}] \
+      north [expr {[$box yMax] - $pin_y}] [expr {[$box yMax] + $step < [$core yMax]}]] {
+      if {$open && ($best eq "" || $distance < [lindex $best 1])} {
+        set best [list $side $distance]
+      }
+    }
+    switch [lindex $best 0] {
+      west {set x [expr {[$box xMin] - $step}]; set y $pin_y}
+      east {set x [expr {[$box xMax] + $step}]; set y $pin_y}
+      south {set x $pin_x; set y [expr {[$box yMin] - $step}]}
+      north {set x $pin_x; set y [expr {[$box yMax] + $step}]}
+    }
+    set name [$inst getName]_${pin_name}_tie
+    regsub -all {[\[\]]} $name _ name
+    set tie [odb::dbInst_create $block [$db findMaster $tie_master] $name]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block [$db findMaster $tie_buffer_master] ${name}_buffer]
+    $buffer setLocation $x [expr {$y + round(2.72 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set level_net [odb::dbNet_create $block ${name}_level]
+    [$tie findITerm LO] connect $level_net
+    [$buffer findITerm A] connect $level_net
+    set pin_net [odb::dbNet_create $block ${name}_pin]
+    [$buffer findITerm X] connect $pin_net
+    $iterm disconnect
+    $iterm connect $pin_net
+    foreach object [list $tie $buffer $level_net $pin_net] {
+      $object setDoNotTouch 1
+    }
+    lappend new_ties $tie $buffer
+    lappend tie_nets $net $level_net $pin_net
+  }
+}
+# A buffer or inverter left with no load goes, and so may the one ahead of it.
+set emptied [lsort -unique [lmap net $tie_nets {$net getName}]]
+set tie_nets {}
+while {[llength $emptied] > 0} {
+  set next {}
+  foreach name $emptied {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+    }
+    if {$driver eq "" || ![regexp {__(buf|inv|clkbuf)_} [[$driver getMaster] getName]]} {
+      lappend tie_nets $name
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    puts "antenna: [$driver getName] has no load left and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend next [$upper getName]
+  }
+  set emptied [lsort -unique $next]
+}
+if {[llength $new_ties] > 0} {
+  global_connect
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_ties $inst] < 0} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $tie_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/antenna_tie_congestion.rpt
+  detailed_route -output_drc $report_dir/route_drc_ties.rpt -verbose 1
+}
+puts "antenna: [expr {[llength $new_ties] / 2}] SRAM port-1 pins on new ties"
+
 # SLEWS AHEAD OF THE DIODES
 # 16 pins ended over the 0.75 ns limit at ss in r19, on long channel nets that the diodes load further and
-# on the test-enable tree, which the timer sees only with its constant lifted. The driver of each net
-# whose worst pin is over 0.65 ns on the extracted wires takes the next drive of its family, with every
-# other cell locked, before the diodes go in.
+# on the test-enable tree, which the timer sees only with its constant lifted, and two tied-off SRAM
+# address pins in r20. The driver of each net whose worst pin is over 0.65 ns on the extracted wires
+# takes the next drive of its family, with every other cell locked, before the diodes go in. Clock nets
+# are left to the balance stage.
 set slew_aim 0.65 ;# ns at ss
 set ::clock_tree_built 1
 unset_case_analysis [get_ports scan_mode]
@@ -37,12 +153,12 @@ write_spef $build_dir/antenna_ss.spef
 read_spef -corner $slow_corner $build_dir/antenna_ss.spef
 set resized {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getFirstOutput] eq "NULL"} {
+  if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+    if {[$iterm isInputSignal]} {
       set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
       if {$slew ne "" && $slew > $worst} {
         set worst $slew
