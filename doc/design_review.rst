@@ -269,12 +269,17 @@ Second round
        0.3 ns), and 157.6 ps clock slew at tt.
      - SRAM ``clk0`` pins taken off before the tree is built and each hung
        on its own buffer at the tree net whose arrival matches the
-       fetch-buffer median; sink slew aim of 0.25 ns at ss. At the tree all
-       ten SRAMs lie within 0.05 ns of the median, and the clock slew at tt
-       is 126.4 ps. Once routed the spread is 0.661 ns at ss and 0.371 ns at
-       tt (0.203 ns at ff), so the row stands in the pending list.
-     - ``make clock-report`` and sign-off's clock check on run w04;
-       ``cts_sram_balance.txt`` of each run; open at ss and tt.
+       fetch-buffer median; sink slew aim of 0.25 ns at ss. Routed, that
+       still spread by 0.661 ns (w04), because wires loaded some tree
+       buffers far beyond the builder's estimate and the leaves behind one
+       fetch-buffer gate spread by up to 0.48 ns. A balance stage on the
+       routed tree now splits or resizes weak tree buffers, evens out the
+       leaves behind each gate with delay cells, and moves gates, SRAM
+       buffers and late branches by tap and delay cells on extracted
+       arrivals (record r19 to r23). Spread 0.293, 0.218 and 0.142 ns at
+       ss, tt and ff; port skew 0.376 ns; clock slew at tt 133.8 ps.
+     - ``make clock-report`` on sign-off's parasitics and sign-off's clock
+       check on run w06; ``balance.txt`` of each run.
    * - R4
      - minor
      - ``scan_mode`` is constant in both modes, so repair left the clock
@@ -283,19 +288,27 @@ Second round
      - The tree is built in placement with the constant lifted and kept
        ``dont_touch``; ``axi_rready`` gets its own branch of the reset tree
        for the shift-mode path through the bypassed synchronizer.
-     - Sign-off's electrical check on run w04 (no test enable over the
-       limit) and its shift-mode output budget (+0.908 ns).
+     - Sign-off's electrical check on runs w04 and w06 (no test enable over
+       the limit; four loop-table test enables at 0.76 ns after the antenna
+       diodes of r18 to r20 take a stronger driver in the antenna stage
+       since r21) and the shift-mode output budget (+0.704 ns in w06).
    * - R5
      - serious
      - 28 antenna nets (long met4 runs into SRAM ``din0`` and ``addr0``) and
        90 slews on long channel nets in w02; the router's repair added 803
        gates with open outputs as antenna load.
      - A repeater at every SRAM port-0 input, each port-1 pin on its own tie
-       and buffer, input buffers kept at their pins, diodes at a margin of
-       50% and bridges in an antenna stage of its own, no open-output gates.
-       Run w04 leaves 18 antenna nets (3% to 15% over sign-off's ratio) and
-       27 slews at ss, which stand in the pending list.
-     - Sign-off's antenna and electrical checks on runs w03 and w04; open.
+       and buffer, input buffers kept at their pins, diodes and bridges in
+       an antenna stage of its own, no open-output gates. The 18 nets left
+       in w04 came from the kit's cell LEF, which gives the diode a gate
+       area that sign-off's does not, so the router's check passed nets one
+       diode short; the flow now reads a copy without it, at margins of 30%
+       and 10% (record r18). The last slews were diode-loaded nets and
+       port-1 address pins that synthesis had put on shared constant nets:
+       drivers over 0.65 ns take the next drive ahead of the diodes, and
+       those pins get their own tie (record r19 to r23).
+     - Sign-off's antenna and electrical checks on run w06: no antenna net,
+       no slew over the limit.
    * - R6
      - minor
      - One npc.2 fault where a repair put an ``o21ai_0`` against an

@@ -47,7 +47,7 @@ figure                       b0 (as r17)     r18
 antenna nets                 18              0
 diodes inserted              not counted     479 and 8 bridges
 slews over 0.75 ns at ss     27              34
-setup WNS at ss              +0.156 ns       met
+setup WNS at ss              +0.156 ns       +0.185 ns
 port skew at ss              0.574 ns        0.637 ns (flow's extraction)
 ============================ =============== ===============
 

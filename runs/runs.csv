@@ -34,3 +34,12 @@ third whole sign-off,w03,signoff,0.442,0.000,0.080,n/a,0,422697
 functional ECO on r09,e01,eco,-3.851,-2010.000,0.052,n/a,1,n/a
 closing whole sign-off,w04,signoff,0.156,0.000,0.053,n/a,0,422697
 functional ECO on the closing base,e02,eco,-4.308,n/a,0.053,n/a,0,n/a
+antenna model without the diode's gate area,r18,route,0.185,0.000,0.073,0,0,422697
+clock balance on the routed tree (first version),r19,route,0.122,0.000,0.075,0,0,422697
+twins beside their originals and slews ahead of the diodes,r20,route,0.113,0.000,0.065,0,0,422697
+fifth whole sign-off,w05,signoff,0.113,0.000,0.065,n/a,0,422697
+slew step on macro pins (not signed off),r21,route,n/a,n/a,n/a,0,n/a,422697
+own ties for SRAM port-1 address pins,r22,route,0.114,0.000,0.061,0,0,422697
+tie buffers of buf_8,r23,route,0.113,0.000,0.063,0,0,422697
+closing whole sign-off (SIGNOFF PASS),w06,signoff,0.113,0.000,0.063,n/a,0,422697
+functional ECO on the base of w06,e03,eco,-4.397,-2361.000,0.063,n/a,0,n/a

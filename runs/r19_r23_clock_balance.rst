@@ -1,5 +1,5 @@
-r19 to r21: clock balance on the routed tree
-============================================
+r19 to r23: clock balance on the routed tree, last slews
+========================================================
 
 The tree builder balances on the placement's wire estimates, and once routed
 three things drift (rebuild of r18, flow extraction at ss)::
@@ -40,8 +40,24 @@ r20
   Twins beside their originals, an aim of 0.2 ns for the spread, and the
   slew step ahead of the diodes in the antenna stage. Whole sign-off w05.
 r21
-  The slew step also reads macro input pins (two tied-off ``addr1`` pins
-  at 0.79 and 0.76 ns in w05) and leaves clock nets to the balance stage.
+  The slew step also reads macro input pins (two ``addr1`` pins at 0.79 and
+  0.76 ns in w05) and leaves clock nets to the balance stage. It found
+  nothing new: the router's timer reads those pins' net as a constant and
+  gives it 0.23 ns. Sign-off's saw the net as synthesis left it: the
+  wrapper's constant address shared with constant issue-queue bits, buffered
+  by repair into one net of 1.1 mm from the channel round both bank-1 SRAMs.
+  Placement gives a port-1 pin its own tie only where its net leads back to
+  a tie through buffers, and 28 ``addr1`` pins lead through inverters or
+  gates.
+r22
+  The antenna stage gives each of those 28 pins its own tie and buffer past
+  the nearest macro edge that the core does not share, and removes the
+  buffers left without loads (six). One pin, ``u_data_w0_b3``'s
+  ``addr1[0]`` on the macro's outer edge, was reached from the channel side
+  round the macro at 0.77 ns behind a ``buf_4``.
+r23
+  Those tie buffers are ``buf_8``. Sign-off (``--only``) finds no slew, no
+  antenna net, and every clock item met; the whole run is w06.
 
 The stage's own report for r20 (flow extraction, ss)::
 
@@ -58,21 +74,21 @@ brings the early branches up to the latest.
 Results
 -------
 
-================================== ============ ============ ============
-figure (sign-off)                  w04 (r17)    r19          w05 (r20)
-================================== ============ ============ ============
-SRAM to fetch-buffer spread, ss    0.661 ns     0.305 ns     0.294 ns
-spread at tt / ff                  0.371/0.203  0.207/0.142  0.218/0.142
-port skew at ss (limit 0.5 ns)     0.574 ns     met          0.376 ns
-clock slew at tt (limit 150 ps)    126.4 ps     met          133.8 ps
-setup WNS at ss                    +0.156 ns    +0.122 ns    +0.113 ns
-hold WNS at ff                     +0.053 ns    +0.075 ns    +0.065 ns
-antenna nets                       18           0            0
-slews over 0.75 ns at ss           27           16           2
-================================== ============ ============ ============
+================================== ============ ============ ============ ============
+figure (sign-off)                  w04 (r17)    r19          w05 (r20)    r23
+================================== ============ ============ ============ ============
+SRAM to fetch-buffer spread, ss    0.661 ns     0.305 ns     0.294 ns     0.293 ns
+spread at tt / ff                  0.371/0.203  0.207/0.142  0.218/0.142  0.218/0.142
+port skew at ss (limit 0.5 ns)     0.574 ns     met          0.376 ns     0.376 ns
+clock slew at tt (limit 150 ps)    126.4 ps     met          133.8 ps     133.8 ps
+setup WNS at ss                    +0.156 ns    +0.122 ns    +0.113 ns    +0.113 ns
+hold WNS at ff                     +0.053 ns    +0.075 ns    +0.065 ns    +0.063 ns
+antenna nets                       18           0            0            0
+slews over 0.75 ns at ss           27           16           2            0
+================================== ============ ============ ============ ============
 
 The spread is measured by ``make clock-report`` on sign-off's parasitics,
-the other figures by sign-off. At ss the spread keeps only 6 ps of margin:
+the other figures by sign-off. At ss the spread keeps only 7 ps of margin:
 the latest sink is a gated fetch-buffer flop of ``g_block[6]`` and the
 earliest a flop of ``g_block[4]``, and the delay cells come in steps of
 about 0.25 ns, so the last round can not close it further. A finer delay
