@@ -145,7 +145,7 @@ macros' met4 rings connect up to met5 straps over the whole block, which are
 its supply pins and join the chip's met5 power.
 
 ======= ====== ============== ========= ============================
-net     layer  width          pitch     straps (run w04)
+net     layer  width          pitch     straps (run w06)
 ======= ====== ============== ========= ============================
 vccd1   met5   1.6 um         27.2 um   39
 vssd1   met5   1.6 um         27.2 um   39
@@ -160,8 +160,8 @@ The specification holds the static drop on each rail within 3% of the
 of the chip's grid and of the block's own grid add, so the 3% is shared
 between the two levels.
 
-Sign-off run w04 gave a worst drop of 0.605 mV (0.034%) on ``vccd1`` and
-0.636 mV (0.035%) on ``vssd1`` at 92.4 mW (w02 gave 0.605 mV on each), with each net fed as an ideal supply over its met5 pin shapes, which
+Sign-off run w06 gave a worst drop of 0.605 mV (0.034%) on ``vccd1`` and
+0.636 mV (0.035%) on ``vssd1`` at 92.6 mW (w04 gave the same drops at 92.4 mW), with each net fed as an ideal supply over its met5 pin shapes, which
 are the straps over their whole length. Both figures are estimates, because
 the SRAM power rests on their typical-only view and 4 mW for each macro. The
 block's grid thus takes 0.035 of the 3 points, about 1% of the budget, and
@@ -171,13 +171,13 @@ For that figure to hold, the chip must provide:
 
 * A connection to every met5 strap of both nets. A strap left unconnected
   still reaches the others through the met4 straps and macro rings, but its
-  cells then draw through the block grid and the drop is larger than w04's.
+  cells then draw through the block grid and the drop is larger than w06's.
 * The supply along each strap's length. The kit has no metal above met5, so
   the chip can only meet the straps at their ends on the east and west edges,
   where each must continue into the chip's met5 or met4 ring. Fed from both
   ends only, a strap adds its own drop, about 8 mV (0.44%) at its middle by
   hand estimate: 47.9 ohms over its length (0.0285 ohm per square) and
-  1.3 mA per strap (51 mA over 39 straps), with uniform load, gives I R / 8. This is not in w04's
+  1.3 mA per strap (51 mA over 39 straps), with uniform load, gives I R / 8. This is not in w06's
   figure, and no run has fed the straps at their ends only. Counted against
   the chip, it leaves about 2.5% for the chip's grid from its supply to the
   strap ends.
@@ -225,14 +225,14 @@ Clock latency
 -------------
 
 The chip's clock tree must allow for the block's insertion delay. The
-arrivals at the registers and SRAM clock pins of the base (run w04, on
+arrivals at the registers and SRAM clock pins of the base (run w06, on
 sign-off's parasitics, SRAMs on their typical view):
 
 ====== ============== =============== ===============
 clock  ss_100C_1v60   tt_025C_1v80    ff_n40C_1v95
 ====== ============== =============== ===============
-clk    3.41 to 4.57   1.87 to 2.52    1.23 to 1.63
-pclk   0.64 to 0.71   0.36 to 0.41    0.25 to 0.28
+clk    3.40 to 4.34   1.86 to 2.41    1.23 to 1.58
+pclk   0.63 to 0.71   0.36 to 0.40    0.25 to 0.28
 ====== ============== =============== ===============
 
 The port budgets are counted from the mean arrival at the registers, as the
@@ -260,7 +260,8 @@ timing model at each corner and the SDC of each mode (``func``, ``shift``).
 Every view that carries SRAM timing or power rests on the SRAMs' typical
 view and is an estimate.
 
-Neither revision is signed off (release 1.0). Not checked for integration:
+The base is signed off (run w06) and the ECO revision is not (release 1.1).
+Not checked for integration:
 the chip-level drop with the met5 straps fed at their ends, flat timing of
 the block inside the chip, and the ECO revision's setup at ss, which misses
-by 4.3 ns in the aligner's issue decision (run e02).
+by 4.4 ns in the aligner's issue decision (run e03).

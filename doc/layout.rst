@@ -217,40 +217,39 @@ crossing.
 Results
 -------
 
-The frozen RTL routes with these scripts as run r17, and its whole sign-off
-is run w04, whose misses stand in ``signoff/pending``. The figures are
-sign-off's, on the extracted layout, at the slow and fast corners:
+The frozen RTL routes with these scripts as run r23, and its whole sign-off
+is run w06, which gives ``SIGNOFF PASS``. The figures are sign-off's, on the
+extracted layout, at the slow and fast corners:
 
 ================================ ==================== ====================
 figure                           ss_100C_1v60         ff_n40C_1v95
 ================================ ==================== ====================
-setup WNS, func                  +0.156 ns            met
-hold WNS                         met                  +0.053 ns
-``clk`` arrival at the sinks     3.413 to 4.574 ns    1.233 to 1.626 ns
-``pclk`` arrival at the sinks    0.639 to 0.714 ns    0.250 to 0.280 ns
-SRAM to fetch-buffer spread      0.661 ns             0.203 ns
-port skew at the port registers  0.574 ns             0.184 ns
+setup WNS, func                  +0.113 ns            met
+hold WNS                         met                  +0.063 ns
+``clk`` arrival at the sinks     3.396 to 4.339 ns    1.227 to 1.581 ns
+``pclk`` arrival at the sinks    0.633 to 0.707 ns    0.248 to 0.277 ns
+SRAM to fetch-buffer spread      0.293 ns             0.142 ns
+port skew at the port registers  0.376 ns             0.145 ns
 ================================ ==================== ====================
 
-* The spread is 0.371 ns at tt. At ss and tt it is set by the SRAM branches
-  and the gated fetch-buffer subtrees, which drift by up to 0.4 ns from the
-  clock-tree stage's balance once routed.
-* The clock slew at tt is 126.4 ps at worst, against 150 ps.
-* The router leaves 0 violations and its own antenna check 0 nets. Sign-off's
-  antenna check finds 18 nets over the ratio, and 27 pins stay over the
-  0.75 ns slew limit at ss (none at tt).
-* DRC, LVS, equivalence, gate-level simulation, power (92.4 mW) and IR drop
+* The spread is 0.218 ns at tt. At ss it keeps 7 ps of margin, set by two
+  gated fetch-buffer leaves, since the delay cells of the balance stage come
+  in steps of about 0.25 ns.
+* The clock slew at tt is 133.8 ps at worst, against 150 ps.
+* The router leaves 0 violations. Sign-off's antenna check finds no net, and
+  no pin is over the 0.75 ns slew limit.
+* DRC, LVS, equivalence, gate-level simulation, power (92.6 mW) and IR drop
   (0.035%) pass; the last two are estimates.
-* The flow from synthesis to the views takes about 25 minutes on 8 threads,
-  most of them in the route and antenna stages.
+* From synthesis to the GDS the flow takes about 8 minutes on 8 threads, and
+  a whole sign-off run about 20 minutes.
 
 Not checked
 -----------
 
 * The channel's crossing demand on the routed layout; it is measured at
   placement (record r11).
-* The spread and port skew at the clock-tree stage against the routed ones
-  for every sink; only the extremes are reported.
+* The balance stage's figures are on the flow's extraction, which read the
+  spread 0.04 ns lower than sign-off's parasitics in r20 to r23.
 
 Functional ECO
 --------------

@@ -29,15 +29,19 @@ w02, routed, extracted at ss, built clock tree  +0.918 ns
 e01, ECO revision on r09, extracted at ss       -3.258 ns
 r17, base of w04, extracted at ss               +0.875 ns
 e02, ECO revision on r17, extracted at ss       -3.385 ns
+r23, base of w06, extracted at ss               +1.320 ns
+e03, ECO revision on r23, extracted at ss       -2.776 ns
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
 issue decision. The credit comparison reads registers and settles early,
 but the loop-end net of the base was built for the queue's entry flops and
 arrives about 3 ns after the decision needs it, so the ECO on r09 misses the
-loop by 3.258 ns (run e01), and on the closing base by 3.385 ns (run e02). A loop-end detection that runs beside the
-instruction walk, as synthesis of the patched RTL builds it, is the open
-round for the revision.
+loop by 3.258 ns (run e01), on the base of w04 by 3.385 ns (run e02), and on
+the signed-off base by 2.776 ns (run e03). The clock balance of r19 to r23
+gave the base's loop 0.445 ns more and the ECO's 0.609 ns. A loop-end
+detection that runs beside the instruction walk, as synthesis of the patched
+RTL builds it, is the open round for the revision.
 
 The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
 select, the instruction walk and the issue decision into ``u_aligner.block_q``
