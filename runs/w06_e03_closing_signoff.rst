@@ -56,3 +56,9 @@ RTL forms and the spare-cell variant that were tried.
 
 Not checked here: the channel's crossing demand on the routed layout (74%
 at placement, unchanged since r17).
+
+A clean ``make signoff`` from a fresh checkout of commit ``106b628`` then
+rebuilt the final DEF of r23 byte for byte and repeated both verdicts, with
+``record`` compared and passing: ``SIGNOFF PASS ifu`` (30 passed) and
+``SIGNOFF OPEN ifu_eco`` (30 passed, setup open). The floorplan check, scan
+shift, clock report and four-state reset check passed on both layouts.
