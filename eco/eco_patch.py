@@ -878,6 +878,7 @@ def main():
     parser.add_argument('--candidates', type=int, default=200)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--prefix', default='eco')
+    parser.add_argument('--loop-end', help='report of the loop-end rule built ahead of the repairs')
     arguments = parser.parse_args()
     random.seed(arguments.seed)
 
@@ -904,6 +905,13 @@ def main():
     idle = {cell for cell in old.cells if cell in old.cells and patch_dead(patch, cell)}
     patch.mend_registers()
     patch.pool = [nets[0] for name in patch.new_registers for pin, nets in old.cells[name][1].items() if pin == 'Q']
+    rule = None
+    if arguments.loop_end:
+        from loop_end import LoopEndRule
+        report = open(arguments.loop_end, 'w')
+        rule = LoopEndRule(patch, report)
+        rule.survey()
+        rule.build()
     rounds = patch.rectify(arguments.candidates)
     removed = patch.sweep(idle)
 
@@ -913,6 +921,9 @@ def main():
     if left or missing:
         raise SystemExit('eco_patch: after the patch %d endpoints differ and %d are missing, such as %s'
                          % (len(left), len(missing), (left + missing)[:5]))
+    if rule is not None:
+        rule.verify()
+        report.close()
 
     with open(arguments.edits, 'w') as out:
         for edit in patch.edits:

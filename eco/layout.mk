@@ -43,19 +43,24 @@ $(ECO_LAYOUT)/base_timing.txt: $(ECO_STAMPS)/base_timing.sha
 	ECO_BASE=$(ECO_BASE) ECO_TIMING=$@ BUILD_DIR=$(ECO_LAYOUT) $(call layout,eco/base_timing.tcl,$(ECO_LOGS)/2_base_timing.log)
 
 # LOGIC PATCH
-# The base's netlist is the one written from its routed database before fill.
+# The base's netlist is the one written from its routed database before fill. ECO_RULE=cone builds the
+# two-credit rule's loop-end bit as a fresh cone beside the issue decision (runs e04 to e06), in place of
+# the repair's own choice, which takes the base's loop-end net.
+ECO_RULE ?= repair
+ECO_PATCH_OPTIONS := $(if $(filter cone,$(ECO_RULE)),--loop-end $(ECO_LAYOUT)/reports/loop_end.txt)
 ECO_PATCH_INPUTS = $(ECO_LAYOUT)/1_synth.v $(ECO_BASE)/6_final.v $(ECO_BASE)/5_route.def $(ECO_LAYOUT)/base_timing.txt \
-  eco/eco_patch.py
+  eco/eco_patch.py eco/loop_end.py
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 $(ECO_STAMPS)/patch.sha: $(ECO_LAYOUT)/1_synth.v $(ECO_LAYOUT)/base_timing.txt FORCE
 	@mkdir -p $(ECO_STAMPS)
-	@sha256sum $(ECO_PATCH_INPUTS) > $@.new
+	@{ echo "$(ECO_RULE)"; sha256sum $(ECO_PATCH_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_LAYOUT)/edits.txt: $(ECO_STAMPS)/patch.sha
 	python3 eco/eco_patch.py --base $(ECO_BASE)/6_final.v --positions $(ECO_BASE)/5_route.def \
-	  --timing $(ECO_LAYOUT)/base_timing.txt --new $(ECO_LAYOUT)/1_synth.v --liberty $(ECO_LIBERTY) --edits $@.new > $(ECO_LOGS)/2_patch.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_patch.log; rm -f $@.new; exit 1; }
+	  --timing $(ECO_LAYOUT)/base_timing.txt --new $(ECO_LAYOUT)/1_synth.v --liberty $(ECO_LIBERTY) --edits $@.new \
+	  $(ECO_PATCH_OPTIONS) > $(ECO_LOGS)/2_patch.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_patch.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 2 $(ECO_LOGS)/2_patch.log
 
