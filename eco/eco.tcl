@@ -282,43 +282,6 @@ foreach line [split [read $edits_file] \n] {
 }
 close $edits_file
 
-# PLACE OF A NEW CELL
-# The mean of the drivers of its inputs and the loads of its outputs. Other loads of an input net are left
-# out, because a net that fans out over the channel would pull the cell away from its source; clock and
-# scan nets aside.
-proc between {inst} {
-  set x_sum 0
-  set y_sum 0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set output [expr {[$iterm getIoType] eq "OUTPUT"}]
-    if {$output && [llength [$net getITerms]] > 40} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {$other_inst eq $inst || ![$other_inst isPlaced]} {
-        continue
-      }
-      if {!$output && [$other getIoType] ne "OUTPUT"} {
-        continue
-      }
-      lassign [centre $other_inst] other_x other_y
-      incr x_sum $other_x
-      incr y_sum $other_y
-      incr count
-    }
-  }
-  if {$count == 0} {
-    return {0 0 0}
-  }
-  return [list [expr {$x_sum / $count}] [expr {$y_sum / $count}] $count]
-}
-
 # SPARES
 # Each new cell goes where its other pins are. An idle cell of the same family within reach takes its
 # nets and stays where it is, and a spare flop keeps the clock leaf that the tree gave it.
@@ -330,10 +293,30 @@ foreach inst $created {
   if {[dict exists $desired $name]} {
     lassign [dict get $desired $name] x y
   } else {
-    lassign [between $inst] x y count
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && [$other_inst isPlaced]} {
+          lassign [centre $other_inst] other_x other_y
+          incr x_sum $other_x
+          incr y_sum $other_y
+          incr count
+        }
+      }
+    }
     if {$count == 0} {
       error "eco: no placed cell shares a net with $name"
     }
+    # clock and scan nets aside
+    set x [expr {$x_sum / $count}]
+    set y [expr {$y_sum / $count}]
   }
 
   set master_name [[$inst getMaster] getName]
@@ -389,9 +372,27 @@ foreach pass {1 2 3} {
     if {[dict get $kind [plain [$inst getName]]] eq "replace"} {
       continue
     }
-    lassign [between $inst] x y count
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && [$other_inst isPlaced]} {
+          lassign [centre $other_inst] other_x other_y
+          incr x_sum $other_x
+          incr y_sum $other_y
+          incr count
+        }
+      }
+    }
     if {$count > 0} {
-      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+      $inst setLocation [expr {$x_sum / $count - [[$inst getMaster] getWidth] / 2}] \
+        [expr {$y_sum / $count - [[$inst getMaster] getHeight] / 2}]
     }
   }
 }
