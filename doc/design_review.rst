@@ -461,3 +461,54 @@ the link model in the protocol models document, and bench runs those of
        less, by the mix bound.
      - Bench ``workload``: the five-packet loop at 714, held to 704 to 724,
        against 1000 in the base.
+
+ECO layout
+----------
+
+The ECO revision's layout runs (e01 to e03) were read against its
+requirements and records. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - Every recorded attempt at the setup miss changed the credit side of
+       the rule, which settles early, and took the base's loop-end net
+       ``_10464_`` (14.32 ns at ss), while the issue decision needs the bit
+       about 3 ns sooner. None changed where the bit comes from.
+     - The ECO stage builds the loop-end bit again from the instruction
+       starts and the window's halfword bits (``ECO_RULE=cone``), found by
+       what they compute on two sets of patterns, and enters it at the gates
+       behind the partial issue. It is equal to the revision but misses
+       setup at ss by 4.195 ns (loop -2.034 ns against -2.871 ns without it),
+       with 59 slews over the limit, so the release keeps the repair's own
+       rule. The pending row lists the cone, the membership form (96 cells
+       against 146 left, bound about 11.8 ns against 11.61 ns) and the
+       base's own cone (bounded by ``error_packet`` at 12.04 ns).
+     - Runs e04 to e08; the ECO stage's check of every endpoint on both
+       pattern sets.
+   * - F2
+     - minor
+     - The frozen check held the clock tree, pins, pin order, outline and
+       the met5 grid, but not the macros: only the ``cells_moved`` figure
+       held them.
+     - ``[frozen]`` keeps ``placement`` as well, with an ``except`` for the
+       three credit flops, the new credit return register and ``_28249_``,
+       each with its reason in the configuration.
+     - Run e08 (frozen passes); run e06, whose cone removes two more gates
+       and whose legalizer moved a base cell by 0.46 um, fails it.
+   * - F3
+     - minor
+     - The ECO configuration had no target of its own beside its size. The
+       revision's five-packet loop rate (714 packets/kcycle) was held only
+       by the bench.
+     - Goal ``bench_short_loop_packets_per_kcycle`` of 704 to 724 in
+       ``signoff/ifu_eco.toml``, from the workload's FIGURE line.
+     - Runs e06 to e08: 714, goal met.

@@ -31,6 +31,10 @@ r17, base of w04, extracted at ss               +0.875 ns
 e02, ECO revision on r17, extracted at ss       -3.385 ns
 r23, base of w06, extracted at ss               +1.320 ns
 e03, ECO revision on r23, extracted at ss       -2.776 ns
+e05, loop-end cone at the issue's driver        -1.567 ns (not equal to the revision)
+e06, loop-end cone behind the partial issue     -2.034 ns
+e07, repair's rule, placement of e06            -2.871 ns
+e08, ECO revision as released (layout of e03)   -2.776 ns
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
@@ -39,9 +43,19 @@ but the loop-end net of the base was built for the queue's entry flops and
 arrives about 3 ns after the decision needs it, so the ECO on r09 misses the
 loop by 3.258 ns (run e01), on the base of w04 by 3.385 ns (run e02), and on
 the signed-off base by 2.776 ns (run e03). The clock balance of r19 to r23
-gave the base's loop 0.445 ns more and the ECO's 0.609 ns. A loop-end
-detection that runs beside the instruction walk, as synthesis of the patched
-RTL builds it, is the open round for the revision.
+gave the base's loop 0.445 ns more and the ECO's 0.609 ns.
+
+Runs e04 to e06 built the loop-end bit again beside the issue decision, from
+the instruction starts inside the packet and the window's halfword bits, as
+edits of the ECO stage. Entered at the issue's own driver it is not equal to
+the revision (the partial issue also feeds two gates of the fetch control
+that take the rule). Entered at the three gates behind the partial issue it
+is equal and takes the loop from -2.871 ns to -2.034 ns, but the starts
+arrive at 10.5 to 10.9 ns and the rule has 11.61 ns there, so the
+revision still misses, with 137 cells and 59 slews over the limit. The
+released ECO keeps the repair's own rule (e08, the layout of e03). The run
+record of e04 to e08 has the figures and the bounds of a membership form and of the base's own
+cone.
 
 The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
 select, the instruction walk and the issue decision into ``u_aligner.block_q``

@@ -43,3 +43,8 @@ own ties for SRAM port-1 address pins,r22,route,0.114,0.000,0.061,0,0,422697
 tie buffers of buf_8,r23,route,0.113,0.000,0.063,0,0,422697
 closing whole sign-off (SIGNOFF PASS),w06,signoff,0.113,0.000,0.063,n/a,0,422697
 functional ECO on the base of w06,e03,eco,-4.397,-2361.000,0.063,n/a,0,n/a
+loop-end cone at the issue's driver (placement estimate),e04,eco,-1.760,-722.540,n/a,n/a,6,n/a
+cone on partial products of the base (not equal),e05,eco,-3.389,-2673.000,0.063,n/a,0,n/a
+cone behind the partial issue,e06,eco,-4.195,-3011.000,0.063,n/a,0,n/a
+repair's rule with the placement of e06,e07,eco,-4.229,-2257.000,0.063,n/a,0,n/a
+functional ECO as released (layout of e03),e08,eco,-4.397,-2361.000,0.063,n/a,0,n/a

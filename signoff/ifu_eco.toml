@@ -15,20 +15,31 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # FROZEN
-# Only the new flops join the clock tree, each on an existing leaf net: the three credit-count flops,
-# whose reset values change, and the credit return register.
+# The clock tree, pins, outline, grid and the placement of every base cell stay. The ECO replaces the
+# three credit-count flops, whose reset values change, adds the credit return register on an existing
+# clock leaf, and removes the gate _28249_, whose place in the issue decision the two-credit rule takes.
+# Its output is constant: a packet cannot end at halfword 20 or 21 of a window block that is not filled,
+# because such a block's size and parallel bits read as zero.
 [frozen]
 start = "$base/5_route.def"
-keep = ["clock_tree", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 layers = ["met5", "via4"]
-except = ["u_issue_queue.credit_q*", "u_issue_queue.credit_return_q*"]
-reason = "the ECO replaces the credit-count flops, whose reset values change, and adds the credit return register, each on an existing clock leaf"
+except = ["u_issue_queue.credit_q*", "u_issue_queue.credit_return_q*", "_28249_"]
+reason = "the credit-count flops are replaced because their reset values change, the credit return register is new on an existing clock leaf, and _28249_, whose output is constant, is removed because the two-credit rule takes its place in the issue decision"
 
 # ECO SIZE
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
 max = 150
+
+# LOOP RATE
+# The revision's five-packet loop in the workload, 714 packets per 1,000 cycles by the block alignment
+# and the two-credit rule
+[[goal]]
+figure = "bench_short_loop_packets_per_kcycle"
+min = 704
+max = 724
 
 # MODES
 [[mode]]
