@@ -487,7 +487,7 @@ requirements and records. The findings are below.
        starts and the window's halfword bits (``ECO_RULE=cone``), found by
        what they compute on two sets of patterns, and enters it at the gates
        behind the partial issue. It is equal to the revision but misses
-       setup at ss by 4.195 ns (loop -2.034 ns against -2.871 ns without it),
+       setup at ss by 4.195 ns (loop -1.536 ns against -2.780 ns without it),
        with 59 slews over the limit, so the release keeps the repair's own
        rule. The pending row lists the cone, the membership form (96 cells
        against 146 left, bound about 11.8 ns against 11.61 ns) and the

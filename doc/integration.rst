@@ -260,8 +260,8 @@ timing model at each corner and the SDC of each mode (``func``, ``shift``).
 Every view that carries SRAM timing or power rests on the SRAMs' typical
 view and is an estimate.
 
-The base is signed off (run w06) and the ECO revision is not (release 1.1).
+The base is signed off (run w06) and the ECO revision is not (release 1.2).
 Not checked for integration:
 the chip-level drop with the met5 straps fed at their ends, flat timing of
 the block inside the chip, and the ECO revision's setup at ss, which misses
-by 4.4 ns in the aligner's issue decision (run e03).
+by 4.4 ns in the aligner's issue decision (run e08).

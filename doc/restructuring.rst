@@ -31,10 +31,10 @@ r17, base of w04, extracted at ss               +0.875 ns
 e02, ECO revision on r17, extracted at ss       -3.385 ns
 r23, base of w06, extracted at ss               +1.320 ns
 e03, ECO revision on r23, extracted at ss       -2.776 ns
-e05, loop-end cone at the issue's driver        -1.567 ns (not equal to the revision)
-e06, loop-end cone behind the partial issue     -2.034 ns
-e07, repair's rule, placement of e06            -2.871 ns
-e08, ECO revision as released (layout of e03)   -2.776 ns
+e05, loop-end cone at the issue's driver        -1.567 ns (flow's extraction, not equal)
+e06, loop-end cone behind the partial issue     -1.536 ns
+e07, repair's rule, placement of e06            -2.871 ns (flow's extraction)
+e08, ECO revision as released (layout of e03)   -2.780 ns
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
@@ -50,7 +50,7 @@ the instruction starts inside the packet and the window's halfword bits, as
 edits of the ECO stage. Entered at the issue's own driver it is not equal to
 the revision (the partial issue also feeds two gates of the fetch control
 that take the rule). Entered at the three gates behind the partial issue it
-is equal and takes the loop from -2.871 ns to -2.034 ns, but the starts
+is equal and takes the loop from -2.780 ns (e08) to -1.536 ns (e06), but the starts
 arrive at 10.5 to 10.9 ns and the rule has 11.61 ns there, so the
 revision still misses, with 137 cells and 59 slews over the limit. The
 released ECO keeps the repair's own rule (e08, the layout of e03). The run

@@ -101,10 +101,22 @@ entry point                    issue driver ``net6987``  ``_03262_``  ``_03262_`
 equal to the revision          no           yes          yes          yes          yes
 setup WNS at ss (sign-off)     -3.389 ns    -4.195 ns    -4.229 ns    -4.397 ns    -4.397 ns
 endpoints that miss            2,220        2,269        634          634          634
-aligner loop (loop_slack.tcl)  -1.567 ns    -2.034 ns    -2.871 ns    -2.776 ns    -2.776 ns
+aligner loop (loop_slack.tcl)  -1.567 ns *  -1.536 ns    -2.871 ns *  -2.776 ns    -2.780 ns
 cells added or moved           149          137          20           17           17
 slews over 0.75 ns             62           59           5            0            0
 ============================== ============ ============ ============ ============ ============
+
+The loop slack is ``scripts/loop_slack.tcl`` on the sign-off command's
+extraction at ss, except where marked with an asterisk: the layouts of e05
+and e07 were not kept, and their figures come from the flow's own
+extraction, which read e06's loop 0.5 ns worse (-2.034 ns) than sign-off's.
+The base's loop reads +1.318 ns on the same extraction.
+
+A clean ``make signoff`` from a fresh checkout of commit ``ccb007d`` rebuilt
+the final DEFs of r23 and e08 byte for byte and repeated both verdicts with
+``record`` passing: ``SIGNOFF PASS ifu`` (30 passed) and ``SIGNOFF OPEN
+ifu_eco`` (30 passed, setup open). The floorplan check, scan shift, clock
+report and four-state reset check passed on both layouts.
 
 Why the cone misses
 -------------------
@@ -114,7 +126,7 @@ The rule needs the packet's loop-end bit, the reach into window blocks 1 and
 partial issue has 11.61 ns. The instruction starts that the bit is built
 from arrive at 10.5 to 10.9 ns for the upper halfwords, and the reach at
 11.19 and 11.32 ns. Four levels of logic and the 360 um from the aligner to
-the gates behind the issue cost e06's loop 2.0 ns: the start's net and the
+the gates behind the issue cost e06's loop 2.9 ns against the base: the start's net and the
 first term each gained a repair buffer (0.5 ns each), and the rule's last
 NAND and the entry gates take 0.6 to 0.9 ns each on their wires. Even with
 unloaded gates and no wire the bound is about 11.7 ns. The worst endpoint of
