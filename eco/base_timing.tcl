@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-# Setup arrival and slack of every net's driver in the base, at the slow corner on its own extraction.
+# Setup arrival, slack and slew of every net's driver in the base, at the slow corner on its own extraction.
 read_db $::env(ECO_BASE)/6_final.odb
 read_liberty $slow_lib
 read_liberty $sram_lib
@@ -24,9 +24,10 @@ foreach net [[ord::get_db_block] getNets] {
     set rise [get_property $pin arrival_max_rise]
     set fall [get_property $pin arrival_max_fall]
     set slack [get_property $pin slack_max]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {[string is double -strict $rise] && [string is double -strict $fall] && [string is double -strict $slack]} {
       set arrival [expr {max($rise, $fall)}]
-      puts $out "[string map {\\ ""} [$net getName]] $arrival $slack"
+      puts $out "[string map {\\ ""} [$net getName]] $arrival $slack $slew"
     }
   }
 }

@@ -185,6 +185,7 @@ set desired [dict create]
 set kind [dict create]
 set registers {}
 set removed {}
+set swapped {}
 set edits_file [open $::env(ECO_EDITS)]
 foreach line [split [read $edits_file] \n] {
   if {[string trim $line] eq ""} {
@@ -243,12 +244,39 @@ foreach line [split [read $edits_file] \n] {
       set name [lindex $words 1]
       set inst [odb::dbInst_create $block [$db findMaster [lindex $words 2]] [db_name $name]]
       set ::inst_by_name($name) $inst
+      dict set kind $name cell
+      foreach word [lrange $words 3 end] {
+        lassign [split $word =] pin value
+        if {$pin eq "at"} {
+          dict set desired $name [lmap coordinate [split $value ,] {expr {$coordinate * $dbu / 1000}}]
+          dict set kind $name placed
+        } else {
+          connect $inst $pin [find_net $value]
+        }
+      }
+      lappend created $inst
+    }
+    swap {
+      lassign $words - name master_name
+      set old [find_inst $name]
+      set origin [$old getLocation]
+      set orient [$old getOrient]
+      foreach iterm [$old getITerms] {
+        touch [$iterm getNet]
+      }
+      lappend swapped $name
+      odb::dbInst_destroy $old
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] [db_name $name]]
       foreach word [lrange $words 3 end] {
         lassign [split $word =] pin value
         connect $inst $pin [find_net $value]
       }
+      $inst setOrient $orient
+      $inst setLocation [lindex $origin 0] [lindex $origin 1]
+      $inst setPlacementStatus PLACED
+      set ::inst_by_name($name) $inst
       lappend created $inst
-      dict set kind $name cell
+      dict set kind $name swap
     }
     move {
       set source [find_net [lindex $words 1]]
@@ -290,6 +318,10 @@ set placed_new {}
 set used_spares {}
 foreach inst $created {
   set name [plain [$inst getName]]
+  if {[dict get $kind $name] eq "swap"} {
+    lappend placed_new $inst
+    continue
+  }
   if {[dict exists $desired $name]} {
     lassign [dict get $desired $name] x y
   } else {
@@ -355,7 +387,7 @@ foreach inst $created {
       connect $best $pin $net
     }
     lappend used_spares [list [$best getName] $name [expr {$best_distance / double($dbu)}]]
-    if {[dict get $kind $name] ne "cell"} {
+    if {[dict get $kind $name] ni {cell placed}} {
       $best rename [db_name $name]
     }
     set ::inst_by_name($name) $best
@@ -369,7 +401,7 @@ foreach inst $created {
 # New cells that feed each other are drawn together, since each was placed before the next one stood.
 foreach pass {1 2 3} {
   foreach inst $placed_new {
-    if {[dict get $kind [plain [$inst getName]]] eq "replace"} {
+    if {[dict get $kind [plain [$inst getName]]] in {replace swap placed}} {
       continue
     }
     set x_sum 0
@@ -544,11 +576,12 @@ close $list_out
 
 # DRIVE OF THE NEW CELLS
 # A new gate whose output net spans over 40 um takes the next drive of its family, because the repair's
-# estimate on placement left a nor2_1 over such a net at 0.88 ns of slew after routing.
+# estimate on placement left a nor2_1 over such a net at 0.88 ns of slew after routing. Cells that the
+# patch placed and sized for their loads keep their masters.
 set upsized 0
 foreach inst $placed_new {
   set master_name [[$inst getMaster] getName]
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL" || [dict get $kind [plain [$inst getName]]] in {swap placed}} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -569,18 +602,92 @@ puts "eco: $upsized new cells take a stronger drive"
 
 # REPAIR OF THE TOUCHED NETS
 # Slew and load are repaired on the nets that the ECO touched alone, with a fifth of each limit kept in
-# hand, because the estimate on placement reads the new wires short. Every other cell and net is held
+# hand (ECO_SLEW_MARGIN percent of the slew limit), because the estimate on placement reads the new wires
+# short. Every other cell and net is held
 # for the repair, so that the base's own repairs stay as they are, and the holds are taken off after.
 estimate_parasitics -placement
+
+# RULE CELLS
+# Cells that the patch placed and sized, and the base gates that it widened in place, are held for the
+# repair with their nets, since a repair buffer costs such a path about 0.5 ns. Where a late base net
+# that feeds them would need a buffer for its slew, its driver takes a stronger drive instead, if that
+# fits where the driver stands. Early nets, and nets over 150 um, which need buffers anyway, are left to
+# the repair.
+set rule_cells [lmap inst $placed_new {expr {[dict get $kind [plain [$inst getName]]] in {placed swap} ? $inst : [continue]}}]
+set rule_nets [dict create]
+foreach inst $rule_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      dict set rule_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+set resized {}
+dict for {name net} [dict create {*}$rule_nets] {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm getIoType] ne "OUTPUT" || ![info exists ::base_place([$driver getId])]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box getDX] + [$box getDY] > 150 * $dbu} {
+      dict unset rule_nets $name
+      continue
+    }
+    set pin [get_pins -quiet [$driver getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= 0.35} {
+      continue
+    }
+    set master_name [[$driver getMaster] getName]
+    set stronger [$db findMaster [family $master_name]_[expr {2 * max(1, [drive $master_name])}]]
+    if {[get_property $pin slack_max] > 0.5 || $stronger eq "NULL"} {
+      dict unset rule_nets $name
+      continue
+    }
+    $driver swapMaster $stronger
+    lappend resized [list $driver $master_name [$stronger getName] $slew $name]
+  }
+}
+set statuses {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact -index 0 $resized $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM}} {
+    lappend statuses $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+set kept {}
+foreach entry $resized {
+  lassign $entry driver master_name stronger_name slew name
+  lassign $::base_place([$driver getId]) x y orient
+  if {[lrange [$driver getLocation] 0 1] ne [list $x $y]} {
+    $driver swapMaster [$db findMaster $master_name]
+    $driver setLocation $x $y
+    dict unset rule_nets $name
+    puts "eco: [$driver getName] stays [regsub {^sky130_fd_sc_hd__} $master_name {}], no room for [regsub {^sky130_fd_sc_hd__} $stronger_name {}]"
+  } else {
+    foreach other [$driver getITerms] {
+      touch [$other getNet]
+    }
+    lappend kept $entry
+    puts "eco: [$driver getName] takes [regsub {^sky130_fd_sc_hd__} $stronger_name {}], slew [format %.2f $slew] ns"
+  }
+}
+puts "eco: [llength $kept] base drivers of the rule's late inputs take a stronger drive in place"
+
 set held {}
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && ![info exists ::eco_cell([$inst getId])]} {
+  if {![$inst isDoNotTouch] && (![info exists ::eco_cell([$inst getId])] || $inst in $rule_cells)} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
 foreach net [$block getNets] {
-  set hold [expr {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK"}]
+  set hold [expr {![dict exists $touched [$net getName]] || [$net getSigType] eq "CLOCK" || [dict exists $rule_nets [$net getName]]}]
   foreach iterm [$net getITerms] {
     if {[$iterm getSigType] eq "CLOCK"} {
       set hold 1
@@ -592,7 +699,7 @@ foreach net [$block getNets] {
   }
 }
 set before [llength [$block getInsts]]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 20
 foreach object $held {
   $object setDoNotTouch 0
 }

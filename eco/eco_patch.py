@@ -15,7 +15,7 @@ def read_liberty(path):
         for line in handle:
             match = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
             if match:
-                cell = {'inputs': [], 'outputs': {}, 'sequential': False, 'clock_gate': False}
+                cell = {'inputs': [], 'outputs': {}, 'sequential': False, 'clock_gate': False, 'capacitance': {}}
                 cells[match.group(1)] = cell
                 cell_depth = depth
             elif cell is not None:
@@ -34,10 +34,14 @@ def read_liberty(path):
                     match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
                     if match and depth == pin_depth + 1:
                         pin['function'] = match.group(1)
+                    match = re.match(r'\s*capacitance\s*:\s*([\d.eE+-]+)', line)
+                    if match and depth == pin_depth + 1:
+                        pin['capacitance'] = float(match.group(1))
             depth += line.count('{') - line.count('}')
             if pin is not None and depth <= pin_depth:
                 if pin.get('direction') == 'input':
                     cell['inputs'].append(pin['name'])
+                    cell['capacitance'][pin['name']] = pin.get('capacitance', 0.0)
                 elif pin.get('direction') == 'output':
                     cell['outputs'][pin['name']] = pin.get('function')
                 pin = None
@@ -173,14 +177,16 @@ def read_positions(path):
     return positions
 
 
-# Setup arrival and slack of each net of the base, in ns.
+# Setup arrival, slack and driver slew of each net of the base, in ns.
 def read_timing(path):
     timing = {}
+    slew = {}
     with open(path) as handle:
         for line in handle:
-            name, arrival, slack = line.split()
+            name, arrival, slack, transition = line.split()
             timing[name] = (float(arrival), min(float(slack), 1e6))
-    return timing
+            slew[name] = float(transition)
+    return timing, slew
 
 
 REGISTER_SUFFIX = re.compile(r'\$_[A-Z0-9_]+$')
@@ -373,6 +379,7 @@ class Patch:
         self.edits = []
         self.added = []
         self.removed = []
+        self.swapped = []
         self.serial = 0
         self.new_sim = Simulator(new, liberty, width, self.values)
         self.new_value = self.new_sim.run()
@@ -410,14 +417,32 @@ class Patch:
         return table.get(net)
 
     # EDITS ON THE OLD NETLIST
-    def add_cell(self, master, pins, name=None):
+    def add_cell(self, master, pins, name=None, at=None):
         name = name or self.name('cell')
         self.old.cells[name] = (master, {pin: [net] for pin, net in pins.items()})
-        if self.near is not None:
+        if at is not None:
+            self.positions[name] = at
+        elif self.near is not None:
             self.positions[name] = self.near
         self.added.append(name)
-        self.edits.append(['cell', name, master] + ['%s=%s' % (pin, net) for pin, net in sorted(pins.items())])
+        place = ['at=%d,%d' % at] if at is not None else []
+        self.edits.append(['cell', name, master] + ['%s=%s' % (pin, net) for pin, net in sorted(pins.items())] + place)
         return name
+
+    # A base cell takes another master under its own name and in its own place.
+    def swap_cell(self, name, master, pins):
+        self.old.cells[name] = (master, {pin: [net] for pin, net in pins.items()})
+        self.swapped.append(name)
+        self.edits.append(['swap', name, master] + ['%s=%s' % (pin, net) for pin, net in sorted(pins.items())])
+        return name
+
+    # The master of a cell added or swapped by the patch, changed for its load.
+    def resize(self, name, master):
+        pins = self.old.cells[name][1]
+        self.old.cells[name] = (master, pins)
+        for edit in self.edits:
+            if edit[0] in ('cell', 'swap') and edit[1] == name:
+                edit[2] = master
 
     def move_loads(self, source, target, keep=()):
         for cell, pin, bit in list(self.old.loads.get(source, ())):
@@ -879,6 +904,8 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--prefix', default='eco')
     parser.add_argument('--loop-end', help='report of the loop-end rule built ahead of the repairs')
+    parser.add_argument('--loop-end-form', default='cone', choices=['cone', 'split', 'frontier'],
+                        help='form of the loop-end rule')
     arguments = parser.parse_args()
     random.seed(arguments.seed)
 
@@ -893,7 +920,7 @@ def main():
     patch.sibling_of = {}
     patch.near = None
     patch.positions = read_positions(arguments.positions)
-    patch.timing = read_timing(arguments.timing)
+    patch.timing, patch.slew = read_timing(arguments.timing)
     patch.estimated = {}
     patch.arrival_cache = {}
     patch.margin = arguments.margin
@@ -911,7 +938,7 @@ def main():
         report = open(arguments.loop_end, 'w')
         rule = LoopEndRule(patch, report)
         rule.survey()
-        rule.build()
+        rule.build(arguments.loop_end_form)
     rounds = patch.rectify(arguments.candidates)
     removed = patch.sweep(idle)
 
@@ -929,8 +956,8 @@ def main():
         for edit in patch.edits:
             out.write(' '.join(edit) + '\n')
     cells = [c for c in patch.added if c in old.cells]
-    print('eco_patch: %d repairs, %d registers added, %d replaced, %d gates added, %d cells removed'
-          % (rounds, len(patch.new_registers), len(patch.replaced), len(cells), len(removed)))
+    print('eco_patch: %d repairs, %d registers added, %d replaced, %d gates added, %d gates swapped, %d cells removed'
+          % (rounds, len(patch.new_registers), len(patch.replaced), len(cells), len(patch.swapped), len(removed)))
     print('eco_patch: every endpoint of the new netlist matches on %d random patterns' % arguments.patterns)
 
 

@@ -43,11 +43,13 @@ $(ECO_LAYOUT)/base_timing.txt: $(ECO_STAMPS)/base_timing.sha
 	ECO_BASE=$(ECO_BASE) ECO_TIMING=$@ BUILD_DIR=$(ECO_LAYOUT) $(call layout,eco/base_timing.tcl,$(ECO_LOGS)/2_base_timing.log)
 
 # LOGIC PATCH
-# The base's netlist is the one written from its routed database before fill. ECO_RULE=cone builds the
-# two-credit rule's loop-end bit as a fresh cone beside the issue decision (runs e04 to e06), in place of
-# the repair's own choice, which takes the base's loop-end net.
+# The base's netlist is the one written from its routed database before fill. By default the repair
+# takes the base's own loop-end net into the two-credit rule. ECO_RULE=cone builds the loop-end bit as a
+# fresh cone beside the issue decision (runs e04 to e06); ECO_RULE=split also splits the rule's credit and
+# error part by the reach and joins the loop-end bit last; ECO_RULE=frontier joins that rule at the
+# issue's fan-out.
 ECO_RULE ?= repair
-ECO_PATCH_OPTIONS := $(if $(filter cone,$(ECO_RULE)),--loop-end $(ECO_LAYOUT)/reports/loop_end.txt)
+ECO_PATCH_OPTIONS := $(if $(filter-out repair,$(ECO_RULE)),--loop-end $(ECO_LAYOUT)/reports/loop_end.txt --loop-end-form $(ECO_RULE))
 ECO_PATCH_INPUTS = $(ECO_LAYOUT)/1_synth.v $(ECO_BASE)/6_final.v $(ECO_BASE)/5_route.def $(ECO_LAYOUT)/base_timing.txt \
   eco/eco_patch.py eco/loop_end.py
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -67,17 +69,21 @@ $(ECO_LAYOUT)/edits.txt: $(ECO_STAMPS)/patch.sha
 # LAYOUT EDITS
 # Placement of the new cells, the touched nets' routes, antenna repair and the detailed route, on the
 # base's routed database. The finish, GDS and views are the flow's own stages run on the ECO folder.
+# The rule's forms load long wires from the aligner's far copies, whose slews the estimate reads short,
+# so their repair keeps a third of the slew limit in hand.
+ECO_SLEW_MARGIN := $(if $(filter repair,$(ECO_RULE)),20,35)
 ECO_ROUTE_INPUTS = $(ECO_LAYOUT)/edits.txt $(ECO_BASE)/5_route.odb $(ECO_BASE)/scan_chains.txt eco/eco.tcl \
   flow/setup.tcl flow/corners.tcl $(ALL_SDC)
 
 $(ECO_STAMPS)/route.sha: $(ECO_LAYOUT)/edits.txt FORCE
-	@{ echo "$(PNR_VERSION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_THREADS)"; sha256sum $(ECO_ROUTE_INPUTS); } > $@.new
+	@{ echo "$(PNR_VERSION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_THREADS) $(ECO_SLEW_MARGIN)"; sha256sum $(ECO_ROUTE_INPUTS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_LAYOUT)/5_route.odb: PNR_THREADS := $(ECO_THREADS)
 $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/route.sha
 	@mkdir -p $(ECO_LAYOUT)/reports
 	ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_LAYOUT)/edits.txt BUILD_DIR=$(ECO_LAYOUT) SCAN_CHAIN_LIST=$(ECO_LAYOUT)/scan_chains.txt \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  $(call layout,eco/eco.tcl,$(ECO_LOGS)/3_eco.log,$(ROUTE_CHECKS))
 	@grep "^eco:" $(ECO_LOGS)/3_eco.log
 
