@@ -22,7 +22,7 @@ DFT_FIXTURE_SOURCES = $(wildcard tests/cases/fixture_*.tcl) tests/cases/fixture.
   flow/scan_swap.tcl flow/scan_stitch.tcl
 
 .PHONY: check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clock-report clock-report-selftest \
-  channel-demand
+  channel-demand loop-slack
 
 check-floorplan:
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) UTILIZATION_DEF=$(UTILIZATION_DEF) LEF_FILES="$(DFT_LEF_FILES)" \
@@ -45,6 +45,17 @@ channel-demand:
 clock-report:
 	CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) LEF_FILES="$(DFT_LEF_FILES)" \
 	  $(DFT_OPENROAD) scripts/clock_report.tcl
+
+# Setup slack of the aligner's loop on a routed layout, on the sign-off's extraction where LOOP_SPEF
+# names it.
+LOOP_LAYOUT ?= $(DFT_LAYOUT_DIR)
+LOOP_SPEF ?=
+
+loop-slack:
+	@mkdir -p $(LOOP_LAYOUT)/logs
+	LOOP_DB=$(LOOP_LAYOUT)/6_final.def $(if $(LOOP_SPEF),LOOP_SPEF=$(LOOP_SPEF)) BUILD_DIR=$(LOOP_LAYOUT) \
+	  $(DFT_OPENROAD) scripts/loop_slack.tcl > $(LOOP_LAYOUT)/logs/loop_slack.log 2>&1 || { tail -n 20 $(LOOP_LAYOUT)/logs/loop_slack.log; exit 1; }
+	@grep "^loop_slack:" $(LOOP_LAYOUT)/logs/loop_slack.log
 
 # SELF TESTS ON THE FIXTURE
 $(DFT_FIXTURE): $(DFT_FIXTURE_SOURCES)
