@@ -512,3 +512,57 @@ requirements and records. The findings are below.
      - Goal ``bench_short_loop_packets_per_kcycle`` of 704 to 724 in
        ``signoff/ifu_eco.toml``, from the workload's FIGURE line.
      - Runs e06 to e08: 714, goal met.
+
+The rule's forms (e09 to e11) were read against the records of e04 to e08.
+The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - The record's membership bound and the cone of e06 both took the
+       error term after the reach, so every form had the reach, the error,
+       the rule and the entry gates in series, and the bound of the base's
+       own cone rested on ``error_packet`` (12.04 ns), which is late only
+       through the reach.
+     - ``ECO_RULE=split``: in each reach case the credit and error part is
+       an early constant of the window, so it becomes one o211ai whose last
+       inputs are the reach bits, and the loop-end bit enters last, in two
+       halves, as two more inputs of the gates behind the partial issue.
+       ``error_packet`` leaves the rule. The form misses by 2.348 ns, limited
+       by the loop-end bit's own inputs.
+     - Runs e09 and e10, signed off whole; loop slack before and after in
+       the restructuring record.
+   * - G2
+     - serious
+     - e06 lost about 2.5 ns to its layout: repair buffers of 0.5 ns on base
+       nets that the cone loads, cells at the centroid of their nets 360 um
+       from the aligner, and halfword bits from copies 0.9 to 1.1 mm east.
+     - The stage places each new cell beside its latest input, takes each
+       bit from the copy nearest to its term and ANDs far bits beside them,
+       sizes each cell for its load, drives far copies and long wires
+       through buffers of its own, holds the rule's cells and nets for the
+       repair, and gives a late base driver the next drive in place where it
+       fits. The join gates keep their names and places where they fit.
+     - Run e10, with a table of its worst rule path (cell, load, wire span,
+       delay) beside the bound in its run record.
+   * - G3
+     - minor
+     - The membership form was counted but not built, so the pending row
+       listed one built form.
+     - The third built form is the rule at the issue's fan-out frontier
+       (``ECO_RULE=frontier``), which the reports call for because the
+       required times there are later. The issue net's own first gates
+       number 51, so the entry within reach is one level further on the
+       fetch control's side (11.73 ns against 11.61 ns). The pending row
+       lists the cone, the split form and the frontier form, each built and
+       signed off. The membership form was not built: its inputs are the
+       same far loop-branch bits that bound the other forms.
+     - Runs e06, e10 and e11; ``signoff/pending``.

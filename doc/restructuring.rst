@@ -34,7 +34,10 @@ e03, ECO revision on r23, extracted at ss       -2.776 ns
 e05, loop-end cone at the issue's driver        -1.567 ns (flow's extraction, not equal)
 e06, loop-end cone behind the partial issue     -1.536 ns
 e07, repair's rule, placement of e06            -2.871 ns (flow's extraction)
-e08, ECO revision as released (layout of e03)   -2.780 ns
+e08, ECO revision as released (layout of e03)   -2.780 ns (-2.776 ns by ``make loop-slack``)
+e09, rule split by the reach, first layout      -0.132 ns
+e10, rule split by the reach                    -0.055 ns
+e11, rule at the issue's fan-out frontier       -0.197 ns
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
@@ -56,6 +59,16 @@ revision still misses, with 137 cells and 59 slews over the limit. The
 released ECO keeps the repair's own rule (e08, the layout of e03). The run
 record of e04 to e08 has the figures and the bounds of a membership form and of the base's own
 cone.
+
+Runs e09 to e11 split the rule by the reach, so that its credit and error
+part is one gate with the reach bits last, and join the loop-end bit last,
+with each new cell placed, sized and buffered for its wire. The loop itself
+comes within 0.055 ns of closing (e10), but the issue's fan-out into the
+fetch control needs the rule sooner than the loop does, and the revision
+misses there by 2.348 ns, limited by the instruction starts and the far
+loop-branch bits at 10.9 to 11.0 ns. From e08 on, the loop slack is taken by
+``make loop-slack`` (OpenROAD on the final DEF); the flow's own tool read
+the same layout of e08 at -2.780 ns.
 
 The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
 select, the instruction walk and the issue decision into ``u_aligner.block_q``

@@ -48,3 +48,6 @@ cone on partial products of the base (not equal),e05,eco,-3.389,-2673.000,0.063,
 cone behind the partial issue,e06,eco,-4.195,-3011.000,0.063,n/a,0,n/a
 repair's rule with the placement of e06,e07,eco,-4.229,-2257.000,0.063,n/a,0,n/a
 functional ECO as released (layout of e03),e08,eco,-4.397,-2361.000,0.063,n/a,0,n/a
+rule split by the reach (first layout),e09,eco,-2.654,-1422.000,0.064,n/a,0,n/a
+rule split by the reach,e10,eco,-2.348,-1328.000,0.063,n/a,0,n/a
+rule at the issue's fan-out frontier,e11,eco,-2.592,-1584.000,0.064,n/a,0,n/a
