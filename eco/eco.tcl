@@ -636,7 +636,7 @@ dict for {name net} [dict create {*}$rule_nets] {
     }
     set pin [get_pins -quiet [$driver getName]/[[$iterm getMTerm] getName]]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= 0.35} {
+    if {$slew <= 0.3} {
       continue
     }
     set master_name [[$driver getMaster] getName]
@@ -645,8 +645,12 @@ dict for {name net} [dict create {*}$rule_nets] {
       dict unset rule_nets $name
       continue
     }
-    $driver swapMaster $stronger
-    lappend resized [list $driver $master_name [$stronger getName] $slew $name]
+    while {$slew > 0.3 && $stronger ne "NULL"} {
+      $driver swapMaster $stronger
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set stronger [$db findMaster [family [$stronger getName]]_[expr {2 * [drive [$stronger getName]]}]]
+    }
+    lappend resized [list $driver $master_name [[$driver getMaster] getName] $slew $name]
   }
 }
 set statuses {}
@@ -674,7 +678,7 @@ foreach entry $resized {
       touch [$other getNet]
     }
     lappend kept $entry
-    puts "eco: [$driver getName] takes [regsub {^sky130_fd_sc_hd__} $stronger_name {}], slew [format %.2f $slew] ns"
+    puts "eco: [$driver getName] takes [regsub {^sky130_fd_sc_hd__} $stronger_name {}], slew [format %.2f $slew] ns after"
   }
 }
 puts "eco: [llength $kept] base drivers of the rule's late inputs take a stronger drive in place"
