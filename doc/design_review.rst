@@ -513,7 +513,7 @@ requirements and records. The findings are below.
        ``signoff/ifu_eco.toml``, from the workload's FIGURE line.
      - Runs e06 to e08: 714, goal met.
 
-The rule's forms (e09 to e11) were read against the records of e04 to e08.
+The rule's forms (e09 to e12) were read against the records of e04 to e08.
 The findings are below.
 
 .. list-table::
@@ -538,7 +538,7 @@ The findings are below.
        halves, as two more inputs of the gates behind the partial issue.
        ``error_packet`` leaves the rule. The form misses by 2.348 ns, limited
        by the loop-end bit's own inputs.
-     - Runs e09 and e10, signed off whole; loop slack before and after in
+     - Runs e09, e10 and e12, signed off whole; loop slack before and after in
        the restructuring record.
    * - G2
      - serious

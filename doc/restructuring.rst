@@ -38,6 +38,7 @@ e08, ECO revision as released (layout of e03)   -2.780 ns (-2.776 ns by ``make l
 e09, rule split by the reach, first layout      -0.132 ns
 e10, rule split by the reach                    -0.055 ns
 e11, rule at the issue's fan-out frontier       -0.197 ns
+e12, split rule with stronger late drivers      -0.064 ns
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
@@ -60,7 +61,7 @@ released ECO keeps the repair's own rule (e08, the layout of e03). The run
 record of e04 to e08 has the figures and the bounds of a membership form and of the base's own
 cone.
 
-Runs e09 to e11 split the rule by the reach, so that its credit and error
+Runs e09 to e12 split the rule by the reach, so that its credit and error
 part is one gate with the reach bits last, and join the loop-end bit last,
 with each new cell placed, sized and buffered for its wire. The loop itself
 comes within 0.055 ns of closing (e10), but the issue's fan-out into the

@@ -51,3 +51,4 @@ functional ECO as released (layout of e03),e08,eco,-4.397,-2361.000,0.063,n/a,0,
 rule split by the reach (first layout),e09,eco,-2.654,-1422.000,0.064,n/a,0,n/a
 rule split by the reach,e10,eco,-2.348,-1328.000,0.063,n/a,0,n/a
 rule at the issue's fan-out frontier,e11,eco,-2.592,-1584.000,0.064,n/a,0,n/a
+rule split by the reach with stronger late drivers,e12,eco,-2.356,-1327.000,0.065,n/a,0,n/a

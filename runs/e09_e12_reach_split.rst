@@ -1,4 +1,4 @@
-e09 to e11: the two-credit rule split by the reach
+e09 to e12: the two-credit rule split by the reach
 ==================================================
 
 The two-credit rule is ``issue = run & ~queue_full & filled_ok &
@@ -51,7 +51,7 @@ The implementation follows what e06 lost to its layout:
 Runs
 ----
 
-All three were signed off whole (``signoff run signoff/ifu_eco.toml -D
+All four were signed off whole (``signoff run signoff/ifu_eco.toml -D
 layout=... -D rule_except=u_issue_queue.credit_return_q*``, not recorded).
 These forms keep ``_28249_``, so its ``except`` entry is replaced by the
 credit return register, which every form adds.
@@ -100,24 +100,40 @@ e11
           fail placement: 3 changes: _28261_ (...), _28424_ (...), _33084_ (...)
           fail eco_cells_added_or_moved: 172 (at most 150)
 
+e12
+  e10's form with the scripts of commit ``daa7570``: a late base driver of a
+  rule input takes stronger drives until its estimated slew is 0.3 ns, and
+  stays as it was where the stronger cell does not fit (``_35167_`` among
+  them, which then takes a repair buffer)::
+
+      SIGNOFF FAIL ifu_eco (not signed off): 26 passed; failed: frozen, electrical, goals, record; open: slack
+          fail slew/func/ss_100C_1v60: 3 pins over; worst eco_cell_10/B 0.7756 ns (at most 0.75)
+          fail setup/func/ss_100C_1v60: -2.3558 ns (at least 0), ... 1982 of 21330 endpoints miss, by 1327 ns in all
+          fail placement: 2 changes: _28261_ (...), _33083_ (...)
+          fail eco_cells_added_or_moved: 167 (at most 150)
+
+  A trial of the same with the repair's slew margin back at a fifth (not
+  signed off) added 11 cells fewer and left 10 slews over the limit after
+  the flow's own route, so the forms keep a third.
+
 Equivalence, RTL and gate-level simulation, DRC, LVS, antennas, IR drop,
-hold and the five-packet loop goal (714) pass in all three. The widened
+hold and the five-packet loop goal (714) pass in all four. The widened
 join gates are wider than the gates that they replace, and the legalizer
 moved two (three in e11) by 2 to 5 um, so the frozen placement fails on
 them; a released form would name them in ``except``.
 
-==================================== ============ ============ ============ ============
-figure                               e08          e09          e10          e11
-==================================== ============ ============ ============ ============
-form of the rule                     base's net   split        split        frontier
-setup WNS at ss (sign-off)           -4.397 ns    -2.654 ns    -2.348 ns    -2.592 ns
-endpoints that miss                  634          1,503        1,987        2,053
-aligner loop (``make loop-slack``)   -2.776 ns    -0.132 ns    -0.055 ns    -0.197 ns
-cells added or moved (sign-off)      17           151          166          172
-slews over 0.75 ns                   0            165          7            6
-base cells moved by the legalizer    0            2            2            3
-equal to the revision                yes          yes          yes          yes
-==================================== ============ ============ ============ ============
+==================================== ========== ========== ========== ========== ==========
+figure                               e08        e09        e10        e11        e12
+==================================== ========== ========== ========== ========== ==========
+form of the rule                     base's net split      split      frontier   split
+setup WNS at ss (sign-off)           -4.397 ns  -2.654 ns  -2.348 ns  -2.592 ns  -2.356 ns
+endpoints that miss                  634        1,503      1,987      2,053      1,982
+aligner loop (``make loop-slack``)   -2.776 ns  -0.132 ns  -0.055 ns  -0.197 ns  -0.064 ns
+cells added or moved (sign-off)      17         151        166        172        167
+slews over 0.75 ns                   0          165        7          6          3
+base cells moved by the legalizer    0          2          2          3          2
+equal to the revision                yes        yes        yes        yes        yes
+==================================== ========== ========== ========== ========== ==========
 
 The loop slack is ``make loop-slack`` (``scripts/loop_slack.tcl`` in
 OpenROAD on the final DEF) on the sign-off command's extraction at ss. It
@@ -170,6 +186,6 @@ where the fetch control needs the rule by about 11.75 ns. Even unloaded
 gates without wire miss there by about 0.3 ns. The form also needs 166 cells
 against 150, because the far copies need their own wires.
 
-Not checked: the layouts of e09 and e11 were not timed at the fast corner
-beyond sign-off's hold check; the frontier was searched four gates deep
-only.
+Not checked: the layouts were not timed at the fast corner beyond
+sign-off's hold check; the frontier was searched four gates deep only; the
+membership form was not built.
