@@ -164,7 +164,7 @@ Not run
 
 Nothing of the layout is covered here. Synthesis, layout, timing,
 equivalence and gate-level simulation of the revision are in runs e01 to
-e08, and ``make signoff`` runs the four-state reset check on its RTL.
+e12, and ``make signoff`` runs the four-state reset check on its RTL.
 
 Two questions were not worked in those cases and have no test: whether a
 hold that moves a loop-end packet's prediction past a loop-table update

@@ -311,3 +311,29 @@ The steps:
 The clock tree, macros, pins, outline and power grid are left as they are,
 and ``signoff/ifu_eco.toml`` checks them against the base's routed DEF. Run
 e01 in ``runs/`` is the first use, on r09.
+
+By default step 2 takes the base's own loop-end net into the two-credit
+rule. ``ECO_RULE`` selects another form of the rule, built by
+``eco/loop_end.py`` ahead of the repairs and checked on a second set of
+shaped patterns as well:
+
+======================= ====================================================
+``ECO_RULE``            form (runs)
+======================= ====================================================
+``repair``              the repair's own choice, the release (e03, e08)
+``cone``                a fresh loop-end cone, entered behind the partial
+                        issue (e04 to e06)
+``split``               the credit and error part split by the reach, the
+                        loop-end bit joined last (e09, e10, e12)
+``frontier``            the split rule joined as far out in the issue's
+                        fan-out as four gates allow (e11)
+======================= ====================================================
+
+For ``split`` and ``frontier`` the new cells stand beside their latest
+input and are sized for their loads, far copies and long wires get buffers
+of the patch's own, widened gates keep their names and places, and step 5
+holds the rule's cells and nets, gives a late base driver of a rule input a
+stronger drive in place where it fits, and keeps a third of the slew limit
+in hand on the other touched nets. ``signoff/ifu_eco.toml`` is run on these
+forms with ``-D rule_except=u_issue_queue.credit_return_q*``, since they
+keep ``_28249_``.
