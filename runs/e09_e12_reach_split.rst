@@ -69,7 +69,8 @@ e09
           fail eco_cells_added_or_moved: 151 (at most 150)
 
 e10
-  The same form with the patch's own buffers for far copies and long wires,
+  The scripts of commit ``3011904``: the same form with the patch's own
+  buffers for far copies and long wires,
   the credit comparison placed and sized as well, the late starts entering
   their terms without an inverter, and the repair margin of a third. 98
   cells for the rule, 26 of them buffers for far copies::
@@ -83,7 +84,8 @@ e10
           fail eco_cells_added_or_moved: 166 (at most 150)
 
 e11
-  The rule entering at the issue's fan-out frontier (``ECO_RULE=frontier``).
+  The rule entering at the issue's fan-out frontier (``ECO_RULE=frontier``,
+  scripts of commit ``3011904``).
   The stage pushes the entry through each gate that passes the rule
   unchanged and widens whatever it meets with a cell of the library found by
   truth table. The issue net's own first gates number 51, behind its buffer
