@@ -35,7 +35,7 @@ eco-synth: $(ECO_LAYOUT)/1_synth.v
 $(ECO_STAMPS)/base_timing.sha: FORCE
 	@mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
 	@{ echo "$(PNR_VERSION)"; sha256sum $(ECO_BASE)/6_final.odb $(ECO_BASE)/spef/ss_100C_1v60.spef eco/base_timing.tcl \
-	  flow/setup.tcl $(FLOW_SDC); } > $@.new
+	  flow/setup.tcl $(ALL_SDC); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_LAYOUT)/base_timing.txt: PNR_THREADS := $(ECO_THREADS)
@@ -65,6 +65,24 @@ $(ECO_LAYOUT)/edits.txt: $(ECO_STAMPS)/patch.sha
 	  $(ECO_PATCH_OPTIONS) > $(ECO_LOGS)/2_patch.log 2>&1 || { tail -n 20 $(ECO_LOGS)/2_patch.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 2 $(ECO_LOGS)/2_patch.log
+
+# TRIAL AT PLACEMENT
+# The same patch of the split rule on the base's placed database, timed on the placement's wire estimate
+# with ideal clocks, so that the rule's arrival can be judged before the base is routed. It writes no
+# layout.
+ECO_TRIAL := $(ECO_DIR)/trial
+
+.PHONY: eco-trial
+eco-trial: PNR_THREADS := $(ECO_THREADS)
+eco-trial: $(ECO_LAYOUT)/1_synth.v
+	@mkdir -p $(ECO_TRIAL)/reports
+	ECO_BASE=$(ECO_BASE) ECO_BASE_DB=$(ECO_BASE)/4_place.odb ECO_TIMING=$(ECO_TRIAL)/base_timing.txt BUILD_DIR=$(ECO_TRIAL) \
+	  $(call layout,eco/base_timing.tcl,$(ECO_TRIAL)/base_timing.log)
+	python3 eco/eco_patch.py --base $(ECO_BASE)/4_place.v --positions $(ECO_BASE)/4_place.def \
+	  --timing $(ECO_TRIAL)/base_timing.txt --new $(ECO_LAYOUT)/1_synth.v --liberty $(ECO_LIBERTY) \
+	  --edits $(ECO_TRIAL)/edits.txt --loop-end $(ECO_TRIAL)/reports/loop_end.txt --loop-end-form split \
+	  > $(ECO_TRIAL)/patch.log 2>&1 || { tail -n 20 $(ECO_TRIAL)/patch.log; exit 1; }
+	@grep -E "^loop_end: (issue at|loop-end|reach_|rule enters|join at)|^eco_patch: [0-9]+ repairs" $(ECO_TRIAL)/patch.log
 
 # LAYOUT EDITS
 # Placement of the new cells, the touched nets' routes, antenna repair and the detailed route, on the
