@@ -34,7 +34,7 @@
    input  logic               loop_en,
    input  logic               btb_en,
    input  logic               flush_go,
-@@ -170,7 +171,7 @@
+@@ -147,7 +148,7 @@
    assign reach_two = |next[23:17];
    assign filled_ok = window_filled[0] & (~reach_one | window_filled[1]) & (~reach_two | window_filled[2]);
    assign error_packet = window_error[0] | (reach_one & window_error[1]) | (reach_two & window_error[2]);
