@@ -566,3 +566,112 @@ The findings are below.
        signed off. The membership form was not built: its inputs are the
        same far loop-branch bits that bound the other forms.
      - Runs e06, e10 and e11; ``signoff/pending``.
+
+Base ready for the rule
+-----------------------
+
+The records of e06, e10 and e11 were read for what the three forms share,
+and the change that followed (a loop-end term in the base, and the split
+rule on it) was read by a reviewer who had only the requirements, the
+specification and the change, and who worked concrete cases through it.
+Rows H1 to H3 are the first reading, J1 to J6 the change's review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - serious
+     - The base's ``q_loop_end`` arrives at 14.32 ns at ss on w06, because
+       it only feeds the queue's loop-end field, so every form of the rule
+       built the term again from the instruction starts and far halfword
+       copies.
+     - The aligner forms the term per instruction, selected by the
+       packet's last instruction as ``next`` is, keeps it as its own net
+       (``any_loop``), and a layout-only bound holds it early (7.4 ns
+       before routing, 7.9 ns for the routed repair). It arrives at 11.17
+       ns beside ``reach_one`` at 11.13 ns (r26). That base missed its own
+       sign-off on the clock slew at tt and the outline goal, so it was
+       taken out again.
+     - Testbench and ECO testbench on the new RTL (every run passes); runs
+       p09, p10, r24 to r26; restructuring record.
+   * - H2
+     - serious
+     - Any gate in series with the issue reaches its 51 first gates; e10
+       misses on 1,987 ends that way.
+     - The split rule takes the base's net first: one nand3 of the
+       credits, the first block's error and ``any_loop``, then one a221o
+       whose reach inputs come last, joined as one more input of the
+       issue's gates. Judged at placement first (``make eco-trial``: allow
+       at 7.14 ns against 7.99 ns, p10). Routed it misses by 1.393 ns
+       (e13, sign-off's slack check), because the two gates and the widened join take 2.04 ns
+       after the net, where about 0.5 ns is in hand.
+     - Runs p10 and e13, with the stage table of e13's worst rule path in
+       its run record; ``signoff/pending``.
+   * - H3
+     - minor
+     - The README's status and release paragraphs carried the history of
+       every release.
+     - The README keeps the design, the picture, the targets, what is
+       closed and open with the commit of its figures, and how to build
+       and test; the releases are in ``doc/release_notes.rst``.
+     - README.
+   * - J1
+     - serious
+     - The first form, ``|(member & loop_at)``, and a rule of three
+       m-terms and an o211ai put five stages between the term and the
+       issue's join; with the term at 11.0 ns the rule would reach the join
+       at 12.25 to 13.25 ns against 11.61 to 11.95 ns.
+     - The term is selected by the packet's last instruction, in the shape
+       of ``next``, and the rule is one nand3 and one a221o (exact for all
+       128 input cases, also for reach_two without reach_one).
+     - Run p10 (trial) and e13; the rule's function is checked by the ECO
+       stage on random and shaped patterns and by the equivalence check.
+   * - J2
+     - serious
+     - With the starts at 10.5 to 10.9 ns the term cannot come earlier than
+       about 11.15 ns, so a rule with two gates after it reaches the join
+       at 11.65 ns at best.
+     - Not fixed: r26 puts the term at 11.17 ns and e13 misses, as the row
+       foresaw. The budget is stated in gates after the term in the run
+       record.
+     - Run e13.
+   * - J3
+     - serious as written
+     - The change called ``credit_short`` registered; a flop of the
+       current compare would let a loop-end packet issue a cycle early
+       (count 2 with 1 queued).
+     - No fault in the patch: ``credit_short`` is a compare of the credit
+       count and the queued count, both registers, with no flop of its
+       own. The description was corrected.
+     - ECO testbench ``credits`` and ``workload`` runs, which compare every
+       port with the revision's model on every cycle.
+   * - J4
+     - minor
+     - A bound ``-through`` the net bounds whole paths to the queue, which
+       repair may meet on the gates after the net, and it must not reach
+       the ECO's repair.
+     - The bound counts the 0.5 ns of gates and 0.5 ns of setup after the
+       net; the ECO stage and sign-off read only the mode's SDC. On routed
+       wires the bound at 7.4 ns stopped the route (r24), so the routed
+       repair takes 7.9 ns.
+     - Runs r24 to r26.
+   * - J5
+     - minor
+     - The budget used the figures of release 1.2, which a new synthesis
+       and placement change.
+     - The trial and the ECO read the new base's own timing (p10, r26).
+     - Runs p10, e13.
+   * - J6
+     - minor
+     - The ECO's new and swapped flops need their clock leaves and chain
+       places.
+     - As in e08: the credit flops are replaced in place on their leaves
+       and chains, and the credit return register joins an existing leaf
+       and chain (frozen ``except`` names them).
+     - Run e13 (0 cells moved); scan shift was not run on e13.

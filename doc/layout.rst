@@ -324,7 +324,10 @@ shaped patterns as well:
 ``cone``                a fresh loop-end cone, entered behind the partial
                         issue (e04 to e06)
 ``split``               the credit and error part split by the reach, the
-                        loop-end bit joined last (e09, e10, e12)
+                        loop-end bit joined last (e09, e10, e12); on a
+                        base that keeps ``u_aligner.any_loop``, that net
+                        taken first in one nand3 and one a221o with the
+                        reach bits last (e13)
 ``frontier``            the split rule joined as far out in the issue's
                         fan-out as four gates allow (e11)
 ======================= ====================================================
@@ -337,3 +340,8 @@ stronger drive in place where it fits, and keeps a third of the slew limit
 in hand on the other touched nets. ``signoff/ifu_eco.toml`` is run on these
 forms with ``-D rule_except=u_issue_queue.credit_return_q*``, since they
 keep ``_28249_``.
+
+``make eco-trial`` runs steps 1 to 3 of the split form on the base's
+placed database (``4_place.odb``, the placement's wire estimate and ideal
+clocks) and prints where the rule enters and the estimated arrivals, so
+that a change of the base can be judged before it is routed (run p10).

@@ -39,6 +39,8 @@ e09, rule split by the reach, first layout      -0.132 ns
 e10, rule split by the reach                    -0.055 ns
 e11, rule at the issue's fan-out frontier       -0.197 ns
 e12, split rule with stronger late drivers      -0.064 ns
+r26, base with the loop-end term kept (not      +1.077 ns
+adopted)
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
@@ -70,6 +72,18 @@ misses there by 2.348 ns, limited by the instruction starts and the far
 loop-branch bits at 10.9 to 11.0 ns. From e08 on, the loop slack is taken by
 ``make loop-slack`` (OpenROAD on the final DEF); the flow's own tool read
 the same layout of e08 at -2.780 ns.
+
+The sign-off report of e10 (setup -2.348 ns, limited by the loop-end
+bit's own inputs) led to one more round, in the base. The aligner formed
+the loop-end term per instruction, selected by the packet's last
+instruction as ``next`` is, and kept it as its own net without the error
+term, with a layout-only bound to hold it early. No cycle changed and every
+testbench run passed. On the routed base r26 the term arrives at 11.17 ns
+(14.32 ns before) and the loop keeps +1.077 ns (+1.320 ns on r23), but that
+base missed its own sign-off on the clock slew at tt and the outline goal,
+and the rule on it still missed by 1.393 ns (e13), so the round was not
+adopted and the RTL is again that of ``3e647d0`` (run record r24 to r26 and
+e13).
 
 The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
 select, the instruction walk and the issue decision into ``u_aligner.block_q``

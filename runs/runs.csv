@@ -52,3 +52,9 @@ rule split by the reach (first layout),e09,eco,-2.654,-1422.000,0.064,n/a,0,n/a
 rule split by the reach,e10,eco,-2.348,-1328.000,0.063,n/a,0,n/a
 rule at the issue's fan-out frontier,e11,eco,-2.592,-1584.000,0.064,n/a,0,n/a
 rule split by the reach with stronger late drivers,e12,eco,-2.356,-1327.000,0.065,n/a,0,n/a
+loop-end term kept per end candidate without bound (placement trial),p09,place,n/a,n/a,n/a,n/a,n/a,n/a
+loop-end term with a 7.4 ns layout bound (placement trial),p10,place,n/a,n/a,n/a,n/a,n/a,n/a
+loop-end term bound through the routed repair,r24,route (failed: 7 DRC),-0.412,-21.182,0.101,n/a,7,n/a
+loop-end term bound before routing only,r25,final,-0.005,-0.005,0.094,n/a,0,n/a
+loop-end term bound 7.4 ns placed and 7.9 ns routed,r26,signoff,0.168,0.000,0.078,n/a,0,n/a
+split rule on the base's loop-end term (sign-off slack check),e13,signoff,-1.393,-306.200,0.078,n/a,0,n/a

@@ -1,0 +1,49 @@
+Release notes
+=============
+
+Each release hands over both revisions from one commit: the base, for the
+dispatcher's current stepping (four credits), and the ECO revision, built
+from the base's routed database for the next stepping (three credits). The
+integration notes say which pairing is allowed. ``make views`` and ``make
+eco-views`` write the hand-off views (GDS, LEF, Liberty at ss, tt and ff,
+netlist, SPEF per corner and SDC by mode) to ``build/ifu/handoff`` and
+``build/eco/layout/handoff``. A release's figures come from the stages run
+one by one with pinned thread counts, and one clean ``make signoff`` from a
+fresh checkout repeats them.
+
+Release 1.2
+-----------
+
+* Base: run w06 on layout r23, ``SIGNOFF PASS ifu`` (30 passed). The flow
+  of commit ``7758084`` on the RTL frozen at ``3e647d0``.
+* ECO revision: run e08 on the base of w06, ``SIGNOFF OPEN ifu_eco`` (30
+  passed, setup open by 4.397 ns). 17 cells added, none moved. The ECO's
+  frozen check holds the placement of every base cell, and its
+  configuration holds the five-packet loop rate as a goal.
+* A clean ``make signoff`` of commit ``ccb007d`` rebuilt the final DEFs of
+  r23 and e08 byte for byte in 52 minutes and repeated both verdicts, with
+  the floorplan check, scan shift, clock report and four-state reset check
+  passing on both layouts. A second one of commit ``daa7570``, which adds
+  the split and frontier forms of the rule (``ECO_RULE=split`` and
+  ``ECO_RULE=frontier``, runs e09 to e12, not used by the release) and
+  ``make loop-slack``, did the same in 42 minutes.
+
+Release 1.1
+-----------
+
+* Base: run w06 on layout r23, ``SIGNOFF PASS ifu`` (30 passed), the first
+  signed-off base: clock balance on the routed tree, antenna repair against
+  the sign-off model, slews and the outline goal closed since 1.0.
+* ECO revision: run e03, ``SIGNOFF OPEN ifu_eco`` (30 passed, setup open).
+* A clean ``make signoff`` of commit ``106b628`` rebuilt the base's final
+  DEF byte for byte in 48 minutes and repeated both verdicts.
+
+Release 1.0
+-----------
+
+* Base: run w04 on layout r17, ``SIGNOFF OPEN ifu`` (26 passed, every miss
+  pending). ECO revision: run e02, ``SIGNOFF OPEN ifu_eco`` (26 passed).
+* A clean ``make signoff`` of commit ``3bcf88a`` rebuilt the base's final
+  DEF byte for byte and gave the same verdicts, with the clock report
+  failing at ss and tt on both layouts. Both revisions were handed over
+  unsigned.
