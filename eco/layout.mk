@@ -82,7 +82,7 @@ eco-trial: $(ECO_LAYOUT)/1_synth.v
 	  --timing $(ECO_TRIAL)/base_timing.txt --new $(ECO_LAYOUT)/1_synth.v --liberty $(ECO_LIBERTY) \
 	  --edits $(ECO_TRIAL)/edits.txt --loop-end $(ECO_TRIAL)/reports/loop_end.txt --loop-end-form split \
 	  > $(ECO_TRIAL)/patch.log 2>&1 || { tail -n 20 $(ECO_TRIAL)/patch.log; exit 1; }
-	@grep -E "^loop_end: (issue at|loop-end|reach_|rule enters|join at)|^eco_patch: [0-9]+ repairs" $(ECO_TRIAL)/patch.log
+	@grep -E "^loop_end: (issue at|loop-end|reach_|rule enters|issue root|join at)|^eco_patch: [0-9]+ repairs" $(ECO_TRIAL)/patch.log
 
 # LAYOUT EDITS
 # Placement of the new cells, the touched nets' routes, antenna repair and the detailed route, on the
