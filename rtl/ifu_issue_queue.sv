@@ -127,8 +127,7 @@ module ifu_issue_queue (
   end
 
   // NEXT STATE WITH AND WITHOUT THE ISSUE
-  // The late issue only picks between the two results at the flops and at
-  // the entry gates.
+  // The late issue only picks between the two results at the flops.
   for (genvar v = 0; v < 2; v++) begin : g_issue
     logic [DEPTH-1:0] push;
     logic [DEPTH-1:0] valid_d;
@@ -162,10 +161,13 @@ module ifu_issue_queue (
   end
 
   // ENTRY STORAGE
+  // The tail entry takes the aligner's output in every cycle, issued or not, so that the late issue stays
+  // off the gate enables, whose clock arrives ahead of the leaves. A free entry's fields are never read:
+  // the port reads them as zero and the discard masks them with the valid bits.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     ifu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (issue ? g_issue[1].push[i] : g_issue[0].push[i]),
+      .enable    (tail[i]),
       .scan_mode (scan_mode),
       .gclk      (entry_clk[i])
     );
