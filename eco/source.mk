@@ -16,7 +16,7 @@ $(ECO_SRC)/stamp: $(ECO_DIR)/source.sha
 	@tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
 	@for patch_file in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch_file"; \
-	  patch --batch --forward --no-backup-if-mismatch -s -d $(ECO_SRC) -p1 < $$patch_file || exit 1; \
+	  patch --batch --forward --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) -p1 < $$patch_file || exit 1; \
 	done
 	@touch $@
 
