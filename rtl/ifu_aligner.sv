@@ -235,12 +235,14 @@ module ifu_aligner (
   // NEXT POSITION BY ISSUE
   // The position is formed for both outcomes of this cycle's issue from early signals, and the issue
   // picks one at the registers, because the ECO revision's rule makes the issue the latest net here.
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
   for (genvar v = 0; v < 2; v++) begin : g_issue
-    logic [7:0]  offset_d;
-    logic [23:4] block_d;
-    logic [2:0]  delay_d;
-    logic [23:1] target_d;
-    logic [4:0]  id_d;
+    (* keep *) logic [7:0]  offset_d;
+    (* keep *) logic [23:4] block_d;
+    (* keep *) logic [2:0]  delay_d;
+    (* keep *) logic [23:1] target_d;
+    (* keep *) logic [4:0]  id_d;
 
     always_comb begin
       offset_d = offset_q;

@@ -131,10 +131,12 @@ module ifu_cache_ctrl (
   // The stage M valid comes late behind the aligner's issue, so the lookup is
   // formed for both values of the issue and the issue selects at the flops.
   // The block looked up in the cycle after a miss is cancelled.
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
   for (genvar v = 0; v < 2; v++) begin : g_issue
     logic lookup;
-    logic lookup_miss;
-    logic lookup_hit;
+    (* keep *) logic lookup_miss;
+    (* keep *) logic lookup_hit;
 
     assign lookup = m_valid_by_issue[v] & ~miss_registered;
     assign lookup_miss = lookup & ~m_hit;

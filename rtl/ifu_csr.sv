@@ -84,9 +84,11 @@ module ifu_csr (
   // which gives the same value in every cycle as an immediate count. The miss
   // and prediction events follow the aligner's issue, so the pending events
   // are formed for both values of the issue and the issue selects at the flops.
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
   for (genvar v = 0; v < 2; v++) begin : g_issue
     logic [COUNTERS-1:0] events;
-    logic [COUNTERS-1:0] count_pending_d;
+    (* keep *) logic [COUNTERS-1:0] count_pending_d;
 
     assign events = {ev_credit_stall, ev_prediction_by_issue[v], ev_redirect, ev_prefetch, ev_miss_by_issue[v], ev_packet};
     assign count_pending_d = events & ~count_write;

@@ -81,8 +81,10 @@ module ifu_fetch_buffer #(
 
     assign filled_kept = filled_q[b] | (lookup[b] & lookup_hit) | refill[b];
 
+    // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+    // into a register's enable logic.
     for (genvar v = 0; v < 2; v++) begin : g_issue
-      logic filled_d;
+      (* keep *) logic filled_d;
 
       assign filled_d = filled_kept & ~alloc_by_issue[v][b];
     end

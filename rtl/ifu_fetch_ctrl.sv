@@ -299,6 +299,8 @@ module ifu_fetch_ctrl #(
   // ISSUE CASES
   // Case v is the cycle as it would be with the issue equal to v. Only the
   // registers and the pair outputs choose between the two cases.
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
   for (genvar v = 0; v < 2; v++) begin : g_issue
     logic        issue_error;
     logic        switch_stream;
@@ -316,7 +318,7 @@ module ifu_fetch_ctrl #(
     logic        queue_discard;
     logic        flush_go;
     logic        target_go;
-    logic        stopped_d;
+    (* keep *) logic        stopped_d;
 
     assign slots_done = 1'(v) ? ~(|recent[3:0]) : ~(|recent[4:1]);
     assign target_delay = 1'(v) ? delay_after : delay_before;
@@ -335,7 +337,7 @@ module ifu_fetch_ctrl #(
     logic        fetch_redirect;               // target fetched for a partial redirect
     logic        steal;                        // youngest block of C taken for T
     logic        steal_switched;               // youngest block of the old T, after the switch
-    logic        a_fetch;                      // a block is allocated and looked up
+    (* keep *) logic        a_fetch;                      // a block is allocated and looked up
 
     assign redirect_room = any_free | (switch_stream ? target_surplus : ((|in_target) | current_surplus));
     assign redirect_ok = ~wait_q | (~switch_stream & wait_in_target);
@@ -346,7 +348,7 @@ module ifu_fetch_ctrl #(
 
     // Block choice
     logic        use_target_block;
-    block_mask_t alloc_block;
+    (* keep *) block_mask_t alloc_block;
     block_mask_t alloc;
     block_mask_t steal_mask;
     block_mask_t steal_switched_mask;
@@ -360,11 +362,11 @@ module ifu_fetch_ctrl #(
     // Stage M result
     logic        m_discard;
     logic        m_valid;
-    logic        miss_d;
+    (* keep *) logic        miss_d;
     logic        wait_discard;
-    logic        wait_d;
-    block_mask_t wait_block_d;
-    logic [23:4] wait_addr_d;
+    (* keep *) logic        wait_d;
+    (* keep *) block_mask_t wait_block_d;
+    (* keep *) logic [23:4] wait_addr_d;
 
     assign m_discard = flush_go | (switch_stream & m_in_current) | (~switch_stream & target_go & m_in_target)
                      | (|(m_block_q & (steal_mask | steal_switched_mask)));
@@ -379,8 +381,8 @@ module ifu_fetch_ctrl #(
     // Stream lists
     block_list_t current_shifted;
     block_list_t restart;                      // list holding only the new block
-    block_list_t current_d;
-    block_list_t target_d;
+    (* keep *) block_list_t current_d;
+    (* keep *) block_list_t target_d;
 
     always_comb begin
       for (int k = 0; k < B; k++) begin
@@ -423,10 +425,10 @@ module ifu_fetch_ctrl #(
     logic        current_step_next;
     logic [23:4] target_base_next;
     logic        target_step_next;
-    logic [23:4] current_base_d;
-    logic        current_step_d;
-    logic [23:4] target_base_d;
-    logic        target_step_d;
+    (* keep *) logic [23:4] current_base_d;
+    (* keep *) logic        current_step_d;
+    (* keep *) logic [23:4] target_base_d;
+    (* keep *) logic        target_step_d;
 
     always_comb begin
       current_base_next = current_base_q;

@@ -128,14 +128,16 @@ module ifu_issue_queue (
 
   // NEXT STATE WITH AND WITHOUT THE ISSUE
   // The late issue only picks between the two results at the flops.
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
   for (genvar v = 0; v < 2; v++) begin : g_issue
     logic [DEPTH-1:0] push;
-    logic [DEPTH-1:0] valid_d;
+    (* keep *) logic [DEPTH-1:0] valid_d;
     logic [DEPTH-1:0] error_d;
-    logic             full_d;
-    logic             head_valid_d;
+    (* keep *) logic             full_d;
+    (* keep *) logic             head_valid_d;
     logic             head_error_d;
-    logic             lane_valid_d;
+    (* keep *) logic             lane_valid_d;
 
     assign push = 1'(v) ? tail : '0;
 

@@ -231,8 +231,10 @@ module ifu_loop_table (
       // clearing, so it wins over the pending clear.
       assign speculative_kept = (pending_select[e] && clear_speculative) ? 10'd0 : entry_speculative;
 
+      // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+      // into a register's enable logic.
       for (genvar v = 0; v < 2; v++) begin : g_issue
-        logic [9:0] speculative_d;
+        (* keep *) logic [9:0] speculative_d;
 
         assign speculative_d = (lt_take_by_issue[v] && lookup_match[e]) ? predicted_speculative : speculative_kept;
       end

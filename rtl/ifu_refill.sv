@@ -224,13 +224,15 @@ module ifu_refill (
     end
   end
 
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
   for (genvar v = 0; v < 2; v++) begin : g_issue
     logic          lookup_new_demand;
     logic          prefetch_load;
-    logic          ar_valid_d;
-    logic          prefetch_request_d;
-    logic [1:0]    buffer_state_d;
-    logic [23:4]   buffer_line_d;
+    (* keep *) logic          ar_valid_d;
+    (* keep *) logic          prefetch_request_d;
+    (* keep *) logic [1:0]    buffer_state_d;
+    (* keep *) logic [23:4]   buffer_line_d;
 
     assign lookup_new_demand = lookup_miss_by_issue[v] & ~lookup_buffer & ~lookup_prefetch & ~lookup_demand;
     assign prefetch_load = prefetch_ready & ~lookup_new_demand;
