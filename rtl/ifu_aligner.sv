@@ -119,11 +119,34 @@ module ifu_aligner (
   assign stop[7] = 1'b1;
   assign member[0] = 1'b1;
 
+  // LOOP-END BRANCH IN THE PACKET
+  // The term is selected by the packet's last instruction, as next is, and kept as a net of its own
+  // without the error term, so that the layout can hold it early. The next dispatcher stepping issues a
+  // loop-end packet only with two credits in hand, and that rule takes this net inside the aligner's cycle.
+  logic [7:0]         last;                    // instruction i ends the packet
+  logic [7:0]         loop_at;                 // instruction i is a loop-end branch
+  logic [7:0]         loop_through;            // a loop-end branch among instructions 0 to i
+  (* keep *) logic    any_loop;
+
+  assign last = member & stop;
+
+  for (genvar i = 0; i < 8; i++) begin : g_loop_at
+    assign loop_at[i] = |(start[i] & loop_branch);
+  end
+
+  assign loop_through[0] = loop_at[0];
+
+  for (genvar i = 1; i < 8; i++) begin : g_loop_through
+    assign loop_through[i] = loop_through[i - 1] | loop_at[i];
+  end
+
+  assign any_loop = |(last & loop_through);
+
   always_comb begin
     next = '0;
     taken = '0;
     for (int i = 0; i < 8; i++) begin
-      next = next | ({24{member[i] & stop[i]}} & start[i + 1]);
+      next = next | ({24{last[i]}} & start[i + 1]);
       taken = taken | ({24{member[i]}} & start[i]);
     end
   end
@@ -222,7 +245,7 @@ module ifu_aligner (
     end
   end
 
-  assign q_loop_end = ~error_packet & (|(taken & loop_branch));
+  assign q_loop_end = ~error_packet & any_loop;
   assign q_error = error_packet;
 
   // NEXT POSITION
