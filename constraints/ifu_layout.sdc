@@ -12,3 +12,14 @@ if {![info exists ::loop_end_bound]} {
   set ::loop_end_bound 7.4
 }
 set_max_delay $::loop_end_bound -ignore_clock_latency -through [get_nets u_aligner.any_loop]
+
+# ISSUE DECISION
+# Synthesis and layout only, as above. The rule also delays the issue itself by its join, about 0.5 ns
+# on routed wires, while the base's own paths through the issue meet the clock with about that much to
+# spare, and the repair then builds the issue's fan-out to some 1,200 register selects as a slow tree.
+# The bound holds every path through the issue net about 1 ns inside the clock, from the launching
+# register without clock latency, with the same 0.5 ns less before routing.
+if {![info exists ::issue_bound]} {
+  set ::issue_bound 10.2
+}
+set_max_delay $::issue_bound -ignore_clock_latency -through [get_nets issue]

@@ -4,6 +4,7 @@ read_db $build_dir/5_4_balanced.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 set ::loop_end_bound 7.9 ;# routed wires, see the layout constraints
+set ::issue_bound 10.7 ;# routed wires, see the layout constraints
 read_sdc $layout_sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)

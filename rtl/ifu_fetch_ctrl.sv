@@ -125,19 +125,22 @@ module ifu_fetch_ctrl #(
 
   // The ids of the four packets before the current one are held in registers
   // that count with every issue, as the aligner's own id does, so that R only
-  // meets a plain comparison. The issue is their enable and so already the
-  // last gate before them.
-  logic [4:1][4:0] earlier_id_q;
+  // meets a plain comparison. The incremented ids are kept as nets, because
+  // synthesis had folded the issue into the incrementers' carry logic.
+  logic [4:1][4:0]            earlier_id_q;
+  (* keep *) logic [4:1][4:0] earlier_id_next;
+
+  for (genvar m = 1; m < 5; m++) begin : g_earlier_next
+    assign earlier_id_next[m] = earlier_id_q[m] + 5'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 1; m < 5; m++) begin
         earlier_id_q[m] <= 5'(0 - m);
       end
-    end else if (issue) begin
-      for (int m = 1; m < 5; m++) begin
-        earlier_id_q[m] <= earlier_id_q[m] + 5'd1;
-      end
+    end else begin
+      earlier_id_q <= issue ? earlier_id_next : earlier_id_q;
     end
   end
 
