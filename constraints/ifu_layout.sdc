@@ -22,4 +22,4 @@ set_max_delay $::loop_end_bound -ignore_clock_latency -through [get_nets u_align
 if {![info exists ::issue_bound]} {
   set ::issue_bound 10.2
 }
-set_max_delay $::issue_bound -ignore_clock_latency -through [get_nets issue]
+set_max_delay $::issue_bound -ignore_clock_latency -through [get_nets u_aligner.issue]

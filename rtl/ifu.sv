@@ -130,7 +130,7 @@ module ifu #(
   logic [23:1]                  head_pred_target;
 
   // ALIGNER
-  (* keep *) logic issue;                     // named for the layout's bound, see the layout constraints
+  logic          issue;
   logic [1:0]    issue_error_by_issue;
   logic [2:1]    advance;
   logic [1:0]    switch_stream_by_issue;

@@ -29,7 +29,7 @@ module ifu_aligner (
   output logic [1:0]         lt_take_by_issue,
 
   // FETCH CONTROL
-  output logic               issue,
+  (* keep *) output logic    issue,             // one net for every select, held by the layout's bound
   output logic [1:0]         issue_error_by_issue,
   output logic [2:1]         advance,          // blocks released, one-hot
   output logic [1:0]         switch_stream_by_issue,
