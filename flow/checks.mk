@@ -21,7 +21,7 @@ DFT_FIXTURE = $(DFT_DIR)/fixture/scan_fixture_cts.def
 DFT_FIXTURE_SOURCES = $(wildcard tests/cases/fixture_*.tcl) tests/cases/fixture.sdc \
   flow/scan_swap.tcl flow/scan_stitch.tcl
 
-.PHONY: check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clock-report clock-report-selftest \
+.PHONY: issue-ends check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clock-report clock-report-selftest \
   channel-demand loop-slack
 
 check-floorplan:
@@ -56,6 +56,19 @@ loop-slack:
 	LOOP_DB=$(LOOP_LAYOUT)/6_final.def $(if $(LOOP_SPEF),LOOP_SPEF=$(LOOP_SPEF)) BUILD_DIR=$(LOOP_LAYOUT) \
 	  $(DFT_OPENROAD) scripts/loop_slack.tcl > $(LOOP_LAYOUT)/logs/loop_slack.log 2>&1 || { tail -n 20 $(LOOP_LAYOUT)/logs/loop_slack.log; exit 1; }
 	@grep "^loop_slack:" $(LOOP_LAYOUT)/logs/loop_slack.log
+
+# Failing setup ends behind one pin of a routed layout (the issue's join in an ECO revision), by unit and
+# by the gates between the pin and the end, on the flow's extraction at ss.
+ENDS_LAYOUT ?= $(ECO_LAYOUT)
+ENDS_PIN ?=
+
+issue-ends:
+	@test -n "$(ENDS_PIN)" || { echo "issue-ends: name the pin, ENDS_PIN=cell/pin"; exit 1; }
+	@mkdir -p $(ENDS_LAYOUT)/logs
+	LAYOUT=$(ENDS_LAYOUT) JOIN_PIN=$(ENDS_PIN) BUILD_DIR=$(ENDS_LAYOUT) \
+	  $(DFT_OPENROAD) scripts/issue_ends.tcl > $(ENDS_LAYOUT)/logs/issue_ends.log 2>&1 \
+	  || { tail -n 20 $(ENDS_LAYOUT)/logs/issue_ends.log; exit 1; }
+	@grep "^issue_ends:" $(ENDS_LAYOUT)/logs/issue_ends.log
 
 # SELF TESTS ON THE FIXTURE
 $(DFT_FIXTURE): $(DFT_FIXTURE_SOURCES)
