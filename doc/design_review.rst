@@ -675,3 +675,97 @@ Rows H1 to H3 are the first reading, J1 to J6 the change's review.
        and chains, and the credit return register joins an existing leaf
        and chain (frozen ``except`` names them).
      - Run e13 (0 cells moved); scan shift was not run on e13.
+
+The issue selects last
+----------------------
+
+The records of e10 to e13 were read for where the miss lives, which gave
+rows K1 to K4. The change that followed (a restructuring round in which the
+issue selects last, the released outline kept, the rule's last gate beside
+the issue's root) was read by a reviewer who had only the requirements, the
+specification and the change, and who worked concrete cases through it.
+Rows M1 to M5 are that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - serious
+     - In e13 the issue's join settles at 13.24 ns and is needed by about
+       11.68 ns, because 5 to 19 gates follow it to 594 failing ends
+       (loop-exit table 320, fetch control 163, aligner 54).
+     - Every next value that the issue reaches is formed for both outcomes
+       and the issue selects last; both cases are kept as nets, the issue
+       is one kept net, and a layout-only bound holds the paths through it.
+       At placement the root is needed by 9.51 ns against 7.99 ns (p10).
+       Not met on a routed base: the base did not route cleanly (r30).
+     - Runs p11 to p14, r27 to r30; ``make issue-ends`` on e13; every bench
+       run, mutants and coverage on the restructured RTL.
+   * - K2
+     - serious
+     - r26 failed the outline goal (die sized again from the netlist) and
+       the clock slew at tt on one leaf of spare flops at 0.28 ns at ss.
+     - The floorplan keeps the released die and reports the starting
+       utilization (47.6% for p14); the clock balance holds every leaf to
+       0.20 ns at its registers' clock pins. Both stay on the branch of the
+       round, since main is on release 1.2.
+     - Runs p11 to p14 (die, utilization); the leaf rule was not seen to act
+       on r30.
+   * - K3
+     - serious
+     - e13's a221o took 0.73 ns, a buffer for its wire 0.33 ns and the
+       widened join 0.72 ns.
+     - The rule's last gate is an a221oi placed beside the issue's root,
+       which takes it on an inverted input (and3b to nand4b, or an
+       AND-OR-invert gate at a NAND root) sized for its load, or a nor2b
+       after a root of another kind.
+     - Trial on p13 and p14 (11 cells on p14); no routed ECO was built.
+   * - K4
+     - minor
+     - The kept loop-end term and its bound cost area and a bound; they are
+       worth keeping only if the rule needs them.
+     - Judged at placement: without the term the rule rebuilt the bit in
+       125 cells and entered at a net of 8.55 ns (p13); with it, 11 to 21
+       cells. The term was kept.
+     - Run p13 (both trials).
+   * - M1
+     - serious
+     - The issue queue's six entry gates were already ``issue & tail``, so
+       selecting last gains nothing, and their clock comes about 0.5 ns
+       ahead of the leaves.
+     - The entry gates open on the tail entry alone; a free entry's fields
+       are never read.
+     - Every bench run; the proof against release 1.2 names exactly these
+       six enables and ends undecided, so the bench alone covers the step.
+   * - M2
+     - serious
+     - Some 630 selects need a three-level tree and a long leg, about 2.0
+       ns after the root with a mux at the end, against 1.85 ns in hand.
+     - The layout-only bound through the kept issue net makes the repair
+       build the tree for the ECO's need.
+     - Run p14 (root needed by 9.51 ns); not routed cleanly (r30).
+   * - M3
+     - serious
+     - The ECO's RTL patch would no longer apply, and a drifted context
+       would apply at an offset.
+     - The patch is rebuilt on the restructured base, and the ECO sources
+       apply it without fuzz (kept on main).
+     - ECO bench on the patched copy (714 packets/kcycle on the five-packet
+       loop).
+   * - M4
+     - minor
+     - Where the loop-end net lives was not stated.
+     - The base's own ``q_loop_end`` takes the per-instruction term, as in
+       r26.
+     - Run p13.
+   * - M5
+     - minor
+     - The round had no record with the slack before and after.
+     - The run record p11 to r30 and the restructuring record.
+     - This table and the records.

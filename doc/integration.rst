@@ -264,7 +264,9 @@ The base is signed off (run w06) and the ECO revision is not (release 1.2).
 A base that holds the aligner's loop-end term early for the revision's rule
 (run r26) changed nothing at the ports or in the pin plan, but its die grew
 to 2.9892e6 um2 and it missed its own sign-off, so it was not released and
-the views above are still those of r23.
+the views above are still those of r23. A later base in which the issue
+selects last kept the released die, pins and macro places (runs p14 and
+r30) but kept three shorts after routing, so it was not released either.
 Not checked for integration:
 the chip-level drop with the met5 straps fed at their ends, flat timing of
 the block inside the chip, and the ECO revision's setup at ss, which misses

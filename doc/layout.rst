@@ -326,8 +326,10 @@ shaped patterns as well:
 ``split``               the credit and error part split by the reach, the
                         loop-end bit joined last (e09, e10, e12); on a
                         base that keeps ``u_aligner.any_loop``, that net
-                        taken first in one nand3 and one a221o with the
-                        reach bits last (e13)
+                        taken first in one nand3 and one a221oi with the
+                        reach bits last, placed beside the issue's root,
+                        which takes it on an inverted input (e13 with an
+                        a221o; trials p13 and p14)
 ``frontier``            the split rule joined as far out in the issue's
                         fan-out as four gates allow (e11)
 ======================= ====================================================
@@ -343,5 +345,9 @@ keep ``_28249_``.
 
 ``make eco-trial`` runs steps 1 to 3 of the split form on the base's
 placed database (``4_place.odb``, the placement's wire estimate and ideal
-clocks) and prints where the rule enters and the estimated arrivals, so
-that a change of the base can be judged before it is routed (run p10).
+clocks) and prints where the rule enters, the estimated arrivals and the
+base's own arrival and required time at each root that the rule joins, so
+that a change of the base can be judged before it is routed (runs p10 to
+p14). ``make issue-ends ENDS_LAYOUT=<layout> ENDS_PIN=<cell/pin>`` groups
+the failing ends of a routed layout behind one pin by unit and by the gates
+after the pin.

@@ -41,6 +41,8 @@ e11, rule at the issue's fan-out frontier       -0.197 ns
 e12, split rule with stronger late drivers      -0.064 ns
 r26, base with the loop-end term kept (not      +1.077 ns
 adopted)
+p14, issue selecting last, placed, estimated    +1.372 ns
+wires, ideal clocks (not adopted)
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
@@ -84,6 +86,18 @@ base missed its own sign-off on the clock slew at tt and the outline goal,
 and the rule on it still missed by 1.393 ns (e13), so the round was not
 adopted and the RTL is again that of ``3e647d0`` (run record r24 to r26 and
 e13).
+
+The sign-off report of e13 then showed that the miss lay after the issue:
+its join settled at 13.24 ns and 5 to 19 gates followed it to 594 failing
+ends, so it was needed by about 11.68 ns. One more round formed every next
+value that the issue reaches for both outcomes from early signals and let the
+issue select in the last gate, with the queue's entry gates opened on the tail
+entry alone. No cycle changed and every testbench run passed. At placement the
+issue's root moved from 7.99 ns (p10) to 9.51 ns needed (p14), and the loop
+read +1.372 ns (+1.628 ns on p10). The two copies of the next-state logic
+added 1.4 points of utilization in the released outline, and the routed base
+kept three shorts at the east end of the channel (r30), so the round was not
+adopted either (run record p11 to r30).
 
 The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
 select, the instruction walk and the issue decision into ``u_aligner.block_q``

@@ -58,3 +58,11 @@ loop-end term bound through the routed repair,r24,route (failed: 7 DRC),-0.412,-
 loop-end term bound before routing only,r25,final,-0.005,-0.005,0.094,n/a,0,n/a
 loop-end term bound 7.4 ns placed and 7.9 ns routed,r26,signoff,0.168,0.000,0.078,n/a,0,n/a
 split rule on the base's loop-end term (sign-off slack check),e13,signoff,-1.393,-306.200,0.078,n/a,0,n/a
+issue selecting last as written (placement trial),p11,place,0.387,0.000,n/a,n/a,n/a,426258
+both issue cases kept as nets (placement trial),p12,place,0.463,0.000,n/a,n/a,n/a,n/a
+incremented ids kept and layout bound through the issue (placement trial),p13,place,0.307,0.000,n/a,n/a,n/a,438531
+issue kept at the aligner's output (placement trial),p14,place,0.234,0.000,n/a,n/a,n/a,439459
+base of p13 (global route stopped),r27,route (failed: congestion),n/a,n/a,n/a,n/a,n/a,438531
+base of p14 without the loop table's kept cases (global route stopped),r28,route (failed: congestion),n/a,n/a,n/a,n/a,n/a,432979
+base of p14 without the issue bound (stopped after global route),r29,global route,n/a,n/a,n/a,22747,n/a,440170
+base of p14 (three shorts after the antenna stage),r30,route (failed: 3 DRC),n/a,n/a,n/a,26460,3,439459
