@@ -132,7 +132,9 @@ restructured base does not route cleanly in the released outline: the two copies
 room. The new base did not sign off, so main is back on the base of release
 1.2 (commit ``0b35edc``), and the ECO stage keeps the inverted form of the
 rule for a base that holds the loop-end net. The commits of the round are
-``79da8f4`` to ``79c98a2``.
+``79da8f4`` to ``79c98a2``. A fresh build of commit ``649adec`` gave the
+release's final DEF byte for byte (SHA-256 ``87fddc7f...19db7fc9``), and its
+ECO stage gave that of e08 (``c3e12fe4...89fb41e``, 17 cells added).
 
 Not run: a whole sign-off of any new base, the ECO on a routed new base, the
 project's own scripts on r30, and a placement of p14 with the fetch buffer's
