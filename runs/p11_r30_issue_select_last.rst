@@ -106,7 +106,8 @@ r30
   The base of p14. It routed, passed the repair and the clock balance, but
   the antenna stage left three shorts at the corner of bank 3's north macro
   (met1 and met2 at (2236.7, 682.5) um), and three further detailed routes
-  left them. Extraction refuses a layout with shorts, so no routed timing
+  left them. A reroute of the nets that the report names, run by hand on the
+  routed database outside the flow, left two. Extraction refuses a layout with shorts, so no routed timing
   was taken. The clock balance ended with the SRAM and fetch-buffer clocks
   0.356 ns apart at ss, against 0.3 ns.
 
