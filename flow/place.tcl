@@ -3,7 +3,7 @@ source flow/setup.tcl
 read_db $build_dir/3_pdn.odb
 read_liberty $slow_lib
 read_liberty $sram_lib
-read_sdc $func_sdc
+read_sdc $layout_sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set db [ord::get_db]
