@@ -25,39 +25,6 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# MACRO CORNERS AT THE GAPS
-# Nets that leave the channel for a gap turn round the macro corner beside it. The gcells at that corner
-# hold only the strip between the halo and the macro's own obstruction, and in r30 the global route put
-# eleven vertical nets into one that has room for three. The detailed router then left three shorts
-# there that no further call could mend. Every macro corner where the channel meets a gap loses most of
-# its capacity on every layer, so that the global routes turn one or two gcells away from the macro.
-set corner_reach 14.0 ;# um on each side of the corner, two gcells
-set corner_adjustment 0.8
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set corner_count 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set channel_y [expr {[$box yMin] > $core_middle_y ? [$box yMin] : [$box yMax]}]
-  foreach corner_x [list [$box xMin] [$box xMax]] {
-    if {$corner_x == [$core xMin] || $corner_x == [$core xMax]} {
-      continue
-    }
-    set x [expr {$corner_x / double($dbu)}]
-    set y [expr {$channel_y / double($dbu)}]
-    set region [list [expr {$x - $corner_reach}] [expr {$y - $corner_reach}] [expr {$x + $corner_reach}] [expr {$y + $corner_reach}]]
-    foreach layer {met1 met2 met3 met4} {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment $corner_adjustment
-    }
-    incr corner_count
-  }
-}
-puts "route: capacity cut at $corner_count macro corners beside the gaps"
-
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
