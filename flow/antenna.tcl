@@ -51,6 +51,19 @@ foreach inst [$block getInsts] {
     if {![string match addr1* $pin_name] || $net eq "NULL" || [string match *_tie_pin [$net getName]]} {
       continue
     }
+    # A tie that placement's repair left on this pin alone is kept. In r33 such a pin was moved to a new
+    # tie, and the old tie was left driving a net with no wire.
+    set own_tie 0
+    if {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $tie_master} {
+          set own_tie 1
+        }
+      }
+    }
+    if {$own_tie} {
+      continue
+    }
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     foreach {side distance open} [list \
