@@ -350,14 +350,8 @@ puts $out [join [lrange $::extremes 0 40] \n]
 # moving its input to another net of its domain shifts all its sinks by the difference in arrival there.
 # Sinks of the spread go to the median of the fetch-buffer flops and SRAM pins; late or early port
 # registers go toward the mean.
-# Three rounds, each on the arrivals extracted after the last. Delay cells come in steps of 0.25 ns, so
-# the third round can leave early branches behind (0.356 ns in r30), and a fourth round of delays alone
-# follows where the spread is still above 0.25 ns.
-set fourth_round_spread 0.25 ;# ns at ss
-for {set round 1} {$round <= 4} {incr round} {
-  if {$round == 4 && $spread_high - $spread_low <= $fourth_round_spread} {
-    break
-  }
+# Three rounds, each on the arrivals extracted after the last.
+for {set round 1} {$round <= 3} {incr round} {
   set spread_arrivals {}
   foreach sink $sinks {
     if {[lindex $sink 0] in {sram fetch}} {
@@ -447,7 +441,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   dict for {name members} $leaf_members {
-    if {$round >= 3} {
+    if {$round == 3} {
       break
     }
     set inst [$block findInst $name]
