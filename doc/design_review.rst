@@ -769,3 +769,113 @@ Rows M1 to M5 are that review.
      - The round had no record with the slack before and after.
      - The run record p11 to r30 and the restructuring record.
      - This table and the records.
+
+The issue selecting last, routed
+--------------------------------
+
+The round in which the issue selects last was taken to a routed base in the
+released outline, which gave rows N1 to N5. The layout change that followed
+(the density cap at the east end of the channel, a fourth round of the clock
+balance, and a capacity cut at the macro corners that was taken out again)
+was read by a reviewer who had only the requirements, the specification and
+the change. Rows P1 to P5 are that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - serious
+     - r30 kept three met1 and met2 shorts at the corner of bank 3's north
+       macro through every further detailed route.
+     - The cause is demand, not geometry: the global route put 30 and 25
+       nets into the corner gcells against 19 and 3, and the router's own
+       mend gave up on windows of 17 to 26 nets. A capacity cut at every
+       macro corner beside a gap moved nothing (r31) and was taken out. The
+       density cap of N3 removed the demand, and the first detailed route
+       ended with no violation.
+     - Runs r31 and r33 to r35; sign-off w07 (routing, antennas and LVS pass;
+       DRC fails on two npc.2 spacings elsewhere).
+   * - N2
+     - serious
+     - r30's balance ended at 0.356 ns between the SRAM clocks and the fetch
+       buffer at ss, against 0.3 ns.
+     - On r35's placement the three rounds with the leaf-slew rule give
+       0.295 ns at ss, 0.176 ns at tt and 0.136 ns at ff on sign-off's
+       extraction. Two forms of a fourth round made it no better (r33) or
+       worse (r34) and were taken out.
+     - Clock report on r35 with w07's parasitics; runs r33 and r34.
+   * - N3
+     - serious
+     - The round's cells filled 56.3% after global placement and the hottest
+       cut reached 80% at bank 3's west edge, with 700 of its 963 nets the
+       queue's.
+     - The doubled logic's area is in the loop-exit table and fetch control
+       (9,870 of about 11,000 um2), whose ends need it, so a selective form
+       was not built. The channel beyond the east gap is held to 55% while
+       global placement runs, at a target density of 0.67: the hottest cut
+       falls to 65% (683 nets at bank 3's edge). Starting utilization 47.9%.
+     - Run table with the hottest cut beside each run; floorplan check 13 of
+       13 on r35. Main is on release 1.2, so the cap is on the round's branch
+       only.
+   * - N4
+     - serious
+     - No new base had reached sign-off, and the issue's required time on
+       routed wires was unmeasured.
+     - r35's whole sign-off (w07) fails on setup (-0.145 ns on 31 ends),
+       recovery in shift (-0.113 ns), 17 slews and two npc.2 spacings, so
+       main is back on release 1.2. The issue's root is needed by 13.61 ns
+       at ss (1.93 ns later than e13), and the ECO on r35 misses by 0.328 ns
+       on 351 ends (e14).
+     - Sign-off w07 and e14, the project's scripts on r35; no clean ``make
+       signoff`` was run, since no release was made.
+   * - N5
+     - minor
+     - The queue's gate change stands on the bench alone.
+     - The equivalence tool compared the queue before and after the change
+       sequentially from reset at its ports, with free registers. It found
+       no difference and no proof in either of two runs of 900 s (the second
+       with the unset entries chosen after reset), so the step is still
+       covered by the bench alone.
+     - Two undecided proofs (exit 2), not counted as a pass; every bench run.
+   * - P1
+     - serious
+     - A fourth balance round of whole delay steps cannot bring a spread of
+       0.25 to 0.30 ns under 0.25 ns: on r33 it went from 0.291 to 0.292 ns
+       and the port skew from 0.330 to 0.364 ns.
+     - The fourth round was taken out after r34's form by earlier taps did
+       worse (0.338 ns).
+     - Runs r33 and r34; r35 without it.
+   * - P2
+     - minor
+     - The third round lets a delayed branch land 0.02 ns past the latest
+       sink, and a delay cell measured 0.288 ns against the 0.25 ns model.
+     - None on main: this is the release's balance stage, and a change would
+       alter the released layout. Listed for the next closure pass.
+     - Balance report of r33.
+   * - P3
+     - minor
+     - The density cap's comment said the queue's storage moves toward the
+       gap, but 61% of its registers' area stays beyond it.
+     - The run record says what the cap does: the queue's nets across bank
+       3's edge fall from 700 to 340 while its storage stays.
+     - Run record r31 to r35; cut-demand figures of r30 and r33.
+   * - P4
+     - minor
+     - The cap tells the rows apart by a south macro's edge being on the core
+       edge, and a south macro one row up would give an empty region.
+     - None: the cap stays on the round's branch, and every macro is flush
+       with its core edge in the released floorplan.
+     - Floorplan check (macro_flush).
+   * - P5
+     - minor
+     - The floorplan and layout notes did not describe the cap, the target
+       density of 0.67 or a fourth round.
+     - None on main, where none of them is in the flow; the run record
+       describes them.
+     - Run record r31 to r35.

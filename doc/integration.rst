@@ -267,6 +267,9 @@ to 2.9892e6 um2 and it missed its own sign-off, so it was not released and
 the views above are still those of r23. A later base in which the issue
 selects last kept the released die, pins and macro places (runs p14 and
 r30) but kept three shorts after routing, so it was not released either.
+Its routed form without violations (r35, the same die, pins, macro places
+and grid, with a new netlist) missed its own sign-off (w07), so the views
+are still those of r23.
 Not checked for integration:
 the chip-level drop with the met5 straps fed at their ends, flat timing of
 the block inside the chip, and the ECO revision's setup at ss, which misses

@@ -27,6 +27,10 @@ Release 1.2
   the split and frontier forms of the rule (``ECO_RULE=split`` and
   ``ECO_RULE=frontier``, runs e09 to e12, not used by the release) and
   ``make loop-slack``, did the same in 42 minutes.
+* Not released since: the base in which the issue selects last, routed
+  without violations in the same outline (r35), failed its sign-off (w07),
+  and main's layout sources are again those of this release. A fresh build
+  of commit ``c324c63`` gave the release's final DEF byte for byte.
 
 Release 1.1
 -----------

@@ -43,6 +43,9 @@ r26, base with the loop-end term kept (not      +1.077 ns
 adopted)
 p14, issue selecting last, placed, estimated    +1.372 ns
 wires, ideal clocks (not adopted)
+r35, issue selecting last, base of w07, at ss   +0.859 ns
+(not adopted)
+e14, ECO revision on r35, at ss                 +0.275 ns
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
@@ -98,6 +101,14 @@ read +1.372 ns (+1.628 ns on p10). The two copies of the next-state logic
 added 1.4 points of utilization in the released outline, and the routed base
 kept three shorts at the east end of the channel (r30), so the round was not
 adopted either (run record p11 to r30).
+
+With the channel beyond the east gap held to a lower density during global
+placement, the same RTL routed without violations (r35). On its sign-off's
+extraction at ss the issue's root is needed by 13.61 ns, 1.93 ns later than
+e13's join, and the loop reads +0.859 ns. The ECO revision on it keeps its
+loop at +0.275 ns but misses by 0.328 ns behind the issue (e14), and the base
+itself failed its sign-off on setup, shift recovery and slews (w07). Main
+therefore stays on release 1.2 (run record r31 to r35).
 
 The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
 select, the instruction walk and the issue decision into ``u_aligner.block_q``
