@@ -3,7 +3,9 @@ source flow/setup.tcl
 read_db $build_dir/5_4_balanced.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $func_sdc
+set ::loop_end_bound 7.9 ;# routed wires, see the layout constraints
+set ::issue_bound 10.7 ;# routed wires, see the layout constraints
+read_sdc $layout_sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 set db [ord::get_db]
@@ -47,6 +49,19 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     set pin_name [[$iterm getMTerm] getName]
     if {![string match addr1* $pin_name] || $net eq "NULL" || [string match *_tie_pin [$net getName]]} {
+      continue
+    }
+    # A tie that placement's repair left on this pin alone is kept. In r33 such a pin was moved to a new
+    # tie, and the old tie was left driving a net with no wire.
+    set own_tie 0
+    if {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $tie_master} {
+          set own_tie 1
+        }
+      }
+    }
+    if {$own_tie} {
       continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -242,6 +257,25 @@ if {[diode_count $block] > $diodes_before} {
 # the gate, which is a change of wiring only.
 repair_antennas sky130_fd_sc_hd__diode_2 -jumper_only -ratio_margin $antenna_margin
 detailed_route -output_drc $report_dir/route_drc_bridges.rpt -verbose 1
+
+# The router stops when its count falls slowly, and a further call goes on from the same wires. Three
+# shorts at the corner of bank 3's north macro were left so in r30.
+proc drc_count {report} {
+  set count 0
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+set last_report $report_dir/route_drc_bridges.rpt
+for {set call 1} {$call <= 3 && [drc_count $last_report] > 0} {incr call} {
+  set last_report $report_dir/route_drc_further_$call.rpt
+  detailed_route -output_drc $last_report -verbose 1
+}
 foreach net $kept_nets {
   $net setDoNotTouch 1
 }

@@ -3,7 +3,9 @@ source flow/setup.tcl
 read_db $build_dir/5_3_repaired.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $func_sdc
+set ::loop_end_bound 7.9 ;# routed wires, see the layout constraints
+set ::issue_bound 10.7 ;# routed wires, see the layout constraints
+read_sdc $layout_sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 set db [ord::get_db]
@@ -27,6 +29,7 @@ set tap_reach 250.0 ;# um from an element to the nearest pin of its new tap net
 set wire_delay 0.0004 ;# ns per um of new clock wire at ss, with the load it adds
 set split_slew 0.40 ;# ns at ss, a clock buffer output with four loads or more gets a twin
 set resize_slew 0.30 ;# ns at ss, a smaller clock buffer gets the next size
+set leaf_slew 0.20 ;# ns at ss at a register's clock pin, against sign-off's 150 ps at tt (about 0.23 ns at ss)
 set delay_master sky130_fd_sc_hd__clkbuf_1
 set delay_step 0.25 ;# ns at ss for one delay cell in front of a clock buffer
 set stronger [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
@@ -217,6 +220,23 @@ puts $out [format "routed: SRAM and fetch-buffer clk %.3f to %.3f ns (spread %.3
   $spread_low $spread_high [expr {$spread_high - $spread_low}] $mean $port_skew $::port_pin]
 puts $out [join [lrange $::extremes 0 40] \n]
 
+# LEAF SLEW
+# Every leaf is held to one slew at its registers' clock pins, wherever placement put them. A leaf that the
+# tree builder spread over a long wire (the spare flops beside five far registers, 0.28 ns at ss in r26)
+# gets the next size, and at the largest size a twin among its far half.
+proc leaf_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![is_gate [[$iterm getInst] getMaster]]} {
+      set slew [get_property [get_pins [iterm_name $iterm]] slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 # WEAK TREE BUFFERS
 # Routed wires load some tree buffers far more than the tree builder's estimate: the branch to the
 # refill unit and the east SRAMs ran at 0.5 ns of slew at ss and reached its registers 0.6 ns after the
@@ -236,10 +256,15 @@ foreach inst [$block getInsts] {
   set slew [get_property [get_pins [$inst getName]/X] slew_max]
   set loads [llength [$net getITerms]]
   incr loads -1
+  set leaf_worst [leaf_sink_slew $net]
   if {$slew > $split_slew && $loads >= 4} {
-    lappend splits [list $inst $slew $loads]
+    lappend splits [list $inst $slew $loads near]
   } elseif {$slew > $resize_slew && [dict exists $stronger [$master getName]]} {
     lappend resizes [list $inst $slew]
+  } elseif {$leaf_worst > $leaf_slew && [dict exists $stronger [$master getName]]} {
+    lappend resizes [list $inst $leaf_worst]
+  } elseif {$leaf_worst > $leaf_slew && $loads >= 2} {
+    lappend splits [list $inst $leaf_worst $loads far]
   }
 }
 
@@ -259,7 +284,7 @@ foreach resize $resizes {
   puts $out [format "%-34s output slew %.3f ns: resized to %s" [$inst getName] $slew $name]
 }
 foreach split $splits {
-  lassign $split inst slew loads
+  lassign $split inst slew loads side
   set net [output_net $inst]
   set input [clock_input $inst]
   set sinks_here {}
@@ -289,9 +314,19 @@ foreach split $splits {
     $iterm disconnect
     $iterm connect $twin_net
   }
-  # The twin stands beside its original, so that the shared input wire stays short (placed at its loads,
-  # one twin's input reached 0.82 ns of slew in r19).
-  $twin setLocation $driver_x $driver_y
+  # A tree buffer's twin stands beside its original, so that the shared input wire stays short (placed at
+  # its loads, one twin's input reached 0.82 ns of slew in r19). A leaf's twin stands among its registers.
+  if {$side eq "far"} {
+    set far_x 0
+    set far_y 0
+    foreach sink $far {
+      set far_x [expr {$far_x + [lindex $sink 1]}]
+      set far_y [expr {$far_y + [lindex $sink 2]}]
+    }
+    $twin setLocation [expr {round($far_x / [llength $far])}] [expr {round($far_y / [llength $far])}]
+  } else {
+    $twin setLocation $driver_x $driver_y
+  }
   $twin setPlacementStatus PLACED
   [$twin findITerm A] connect [$input getNet]
   [$twin findITerm X] connect $twin_net

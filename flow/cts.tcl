@@ -2,7 +2,7 @@ source flow/setup.tcl
 
 read_db $build_dir/4_place.odb
 source flow/corners.tcl
-read_sdc $func_sdc
+read_sdc $layout_sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set db [ord::get_db]
@@ -50,7 +50,7 @@ clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbu
 set ::clock_tree_built 1
 unset_input_delay -clock clk [get_ports scan_en]
 unset_input_delay -clock pclk [get_ports scan_en]
-read_sdc $func_sdc
+read_sdc $layout_sdc
 estimate_parasitics -placement
 report_corner_timing $report_dir/cts_timing_tree.txt
 

@@ -16,8 +16,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PLAN FIGURES
-set target_utilization 0.46
-set aspect 2.5
 set halo $macro_halo
 set narrow_gap [expr {2 * $halo}]
 set row_height 2.72
@@ -71,24 +69,19 @@ set tap [$db findMaster $tap_master]
 set tap_share [expr {[$tap getWidth] / double($dbu) / (2 * $tap_distance)}]
 
 # OUTLINE
-# The die, which is the outline that the parent receives, is the 2.5:1 rectangle. The core is the die less
-# its margins, so its height is (W + 2 * die_margin_x) / aspect - 2 * die_margin_y for a core width W.
-# Placeable area is the core less the macros with halos and the north corridors. The two rows block
-# 2 * blocked_width * blocked_height, and the corridors take the rest of the north row's width over the
-# same height. That leaves W * core_height - blocked_height * (W + blocked_width), a quadratic in W.
-# The one gap of two halos (tag to bank 2) is part of the blocked width.
+# The die is the outline that the parent already holds (release 1.2, 2.5:1), so a netlist that grows or
+# shrinks changes the starting utilization and never the outline. The placeable area is the core less the
+# macros with halos and the north corridors: W * core_height - blocked_height * (W + blocked_width) for a
+# core width W. The one gap of two halos (tag to bank 2) is part of the blocked width.
+set die_width 2726.88
+set die_height 1090.72
+set core_width [expr {$die_width - 2 * $die_margin_x}]
+set core_height [expr {$die_height - 2 * $die_margin_y}]
 set blocked_width [expr {5 * $macro_width + 8 * $halo}]
 set blocked_height [expr {$macro_height + $halo}]
-set placeable [expr {$cell_area / ($target_utilization - $tap_share)}]
-set quadratic_a [expr {1.0 / $aspect}]
-set quadratic_b [expr {2 * $die_margin_x / $aspect - 2 * $die_margin_y - $blocked_height}]
-set quadratic_c [expr {-$blocked_width * $blocked_height - $placeable}]
-set core_width [expr {(-$quadratic_b + sqrt($quadratic_b ** 2 - 4 * $quadratic_a * $quadratic_c)) / (2 * $quadratic_a)}]
-
-# Whole rows first, then the die width that gives the aspect, rounded to the site.
-set core_height [expr {round((($core_width + 2 * $die_margin_x) / $aspect - 2 * $die_margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $die_margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $die_margin_x) / $site_width) * $site_width}]
+set placeable [expr {$core_width * $core_height - $blocked_height * ($core_width + $blocked_width)}]
+set start_utilization [expr {$cell_area / $placeable + $tap_share}]
+puts [format "floorplan: die %.2f x %.2f um, starting utilization %.1f%%" $die_width $die_height [expr {100 * $start_utilization}]]
 set core_lx $die_margin_x
 set core_ly $die_margin_y
 set core_ux [expr {$core_lx + $core_width}]
@@ -272,6 +265,7 @@ set out [open $report_dir/floorplan.txt w]
 puts $out [format "standard cells, flops at scan size  %10.0f um2  (%d flops)" $cell_area $flops]
 puts $out [format "tap share of rows                   %10.4f" $tap_share]
 puts $out [format "placeable area, planned             %10.0f um2" $placeable]
+puts $out [format "starting utilization                %10.1f %%" [expr {100 * $start_utilization}]]
 puts $out [format "core                                %8.2f x %8.2f um  (%.0f um2)" $core_width $core_height $core_area]
 puts $out [format "macros with halos                   %10.0f um2" $macro_area]
 puts $out [format "north corridors                     %10.0f um2" $corridor_area]

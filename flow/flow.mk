@@ -9,7 +9,7 @@ export MAX_ROUTING_LAYER := met4
 # The source list is design.json's, or every file in rtl/ until that exists.
 RTL_FILES ?= $(or $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null),$(wildcard rtl/*.sv))
 RTL_INCLUDES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json')).get('inc') or []))" 2>/dev/null)
-FLOW_SDC := constraints/ifu_func.sdc
+FLOW_SDC := constraints/ifu_layout.sdc
 ALL_SDC := $(wildcard constraints/*.sdc)
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB := $(BUILD_DIR)/views/$(SRAM)_TT_1p8V_25C.lib

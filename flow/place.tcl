@@ -3,7 +3,7 @@ source flow/setup.tcl
 read_db $build_dir/3_pdn.odb
 read_liberty $slow_lib
 read_liberty $sram_lib
-read_sdc $func_sdc
+read_sdc $layout_sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set db [ord::get_db]
@@ -58,8 +58,33 @@ for {set index 1} {$index < [llength $south_macros]} {incr index} {
   }
 }
 
+# EAST END OF THE CHANNEL
+# Six of the eight dispatcher lanes leave by the east gap, yet the placer packed the queue's storage beyond
+# it, so that some 700 of the queue's nets crossed back over bank 3's west edge (963 nets, 80% of the
+# channel's tracks in r30) and turned round the corner of bank 3's north macro. The cuts at the west gap
+# carry 32%. The channel beyond the last gap is held to a lower density while global placement runs, and
+# the target density is raised by what that takes, so that the loop-exit table packs tighter in the west
+# and the queue's storage moves toward the east gap.
+set east_density 55
+set east_x 0
+set channel_high [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set east_x [expr {max($east_x, [$box xMin])}]
+    if {[$box yMin] > [[$block getCoreArea] yMin]} {
+      set channel_high [expr {min($channel_high, [$box yMin])}]
+    }
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set channel_low [expr {[lindex [lsort -integer -index 2 $south_macros] end 2] + $halo}]
+lappend gap_blockages [create_blockage -max_density $east_density -region [list \
+  [expr {($east_x - $halo) / double($dbu)}] [expr {$channel_low / double($dbu)}] \
+  [expr {[[$block getCoreArea] xMax] / double($dbu)}] [expr {($channel_high - $halo) / double($dbu)}]]]
+
 # GLOBAL PLACEMENT
-set place_density 0.62
+set place_density 0.67
 global_placement -timing_driven -density $place_density
 write_def $build_dir/4_1_global.def
 

@@ -3,7 +3,9 @@ source flow/setup.tcl
 read_db $build_dir/5_cts.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
-read_sdc $func_sdc
+set ::loop_end_bound 7.9 ;# routed wires, see the layout constraints
+set ::issue_bound 10.7 ;# routed wires, see the layout constraints
+read_sdc $layout_sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set block [ord::get_db_block]
 

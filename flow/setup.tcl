@@ -18,6 +18,7 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set report_dir $build_dir/reports
 set view_dir $build_dir/views
 set func_sdc constraints/ifu_func.sdc
+set layout_sdc constraints/ifu_layout.sdc ;# the mode func with the layout's own bounds
 set shift_sdc constraints/ifu_shift.sdc
 file mkdir $report_dir $view_dir
 

@@ -94,7 +94,7 @@ module ifu #(
   logic          port_busy;
   logic          sweeping;
   logic [7:0]    sweep_index;
-  logic          m_valid;
+  logic [1:0]    m_valid_by_issue;
   logic [23:4]   m_addr;
   logic          m_hit;
   logic          m_miss;
@@ -117,7 +117,7 @@ module ifu #(
   logic [127:0]  install_data;
 
   // FETCH BUFFER
-  logic [FETCH_BLOCKS-1:0]      alloc;
+  logic [1:0][FETCH_BLOCKS-1:0] alloc_by_issue;
   logic [FETCH_BLOCKS-1:0]      lookup;
   logic                         lookup_hit;
   logic [FETCH_BLOCKS-1:0]      refill;
@@ -131,20 +131,20 @@ module ifu #(
 
   // ALIGNER
   logic          issue;
-  logic          issue_error;
+  logic [1:0]    issue_error_by_issue;
   logic [2:1]    advance;
-  logic          switch_stream;
-  logic          predict;
+  logic [1:0]    switch_stream_by_issue;
+  logic [1:0]    predict_by_issue;
   logic [23:4]   predict_block;
   logic [4:0]    packet_id;
   logic          target_pending;
   logic          run;
-  logic          flush_go;
-  logic          target_go;
-  logic [2:0]    target_delay;
+  logic [1:0]    flush_go_by_issue;
+  logic [1:0]    target_go_by_issue;
+  logic [1:0][2:0] target_delay_by_issue;
   logic [23:1]   redirect_target;
-  logic          queue_flush;
-  logic          queue_discard;
+  logic [1:0]    queue_flush_by_issue;
+  logic [1:0]    queue_discard_by_issue;
   logic          queue_full;
   logic [7:0]    q_slot_valid;
   logic [255:0]  q_slot_insn;
@@ -157,7 +157,7 @@ module ifu #(
 
   // LOOP TABLE
   logic [23:1]   lt_pc;
-  logic          lt_take;
+  logic [1:0]    lt_take_by_issue;
   logic          lt_hit;
   logic          lt_final;
   logic [23:1]   lt_target;
@@ -172,7 +172,8 @@ module ifu #(
   logic [31:0]   acc_wdata;
   logic [31:0]   acc_rdata;
   logic          acc_error;
-  logic          ev_miss;
+  logic [1:0]    lookup_miss_by_issue;
+  logic [1:0]    ev_miss_by_issue;
   logic          ev_prefetch;
   logic          ev_redirect;
   logic          ev_packet;
@@ -187,47 +188,47 @@ module ifu #(
   ifu_fetch_ctrl #(
     .FETCH_BLOCKS (FETCH_BLOCKS)
   ) u_fetch_ctrl (
-    .clk             (clk),
-    .rst_n           (rst_clk_n),
-    .rdr_valid       (rdr_valid),
-    .rdr_flush       (rdr_flush),
-    .rdr_target      (rdr_target),
-    .rdr_packet_id   (rdr_packet_id),
-    .port_busy       (port_busy),
-    .sweeping        (sweeping),
-    .a_read          (a_read),
-    .a_index         (a_index),
-    .m_hit           (m_hit),
-    .m_miss          (m_miss),
-    .m_valid         (m_valid),
-    .m_addr          (m_addr),
-    .fill_valid      (fill_valid),
-    .fill_addr       (fill_addr),
-    .wait_valid      (wait_valid),
-    .wait_addr       (wait_addr),
-    .alloc           (alloc),
-    .lookup          (lookup),
-    .lookup_hit      (lookup_hit),
-    .refill          (refill),
-    .window_select   (window_select),
-    .issue           (issue),
-    .issue_error     (issue_error),
-    .advance         (advance),
-    .switch_stream   (switch_stream),
-    .predict         (predict),
-    .predict_block   (predict_block),
-    .packet_id       (packet_id),
-    .target_pending  (target_pending),
-    .run             (run),
-    .flush_go        (flush_go),
-    .target_go       (target_go),
-    .target_delay    (target_delay),
-    .redirect_target (redirect_target),
-    .queue_flush     (queue_flush),
-    .queue_discard   (queue_discard),
-    .st_idle         (st_idle),
-    .st_stopped      (st_stopped),
-    .ev_redirect     (ev_redirect)
+    .clk                    (clk),
+    .rst_n                  (rst_clk_n),
+    .rdr_valid              (rdr_valid),
+    .rdr_flush              (rdr_flush),
+    .rdr_target             (rdr_target),
+    .rdr_packet_id          (rdr_packet_id),
+    .port_busy              (port_busy),
+    .sweeping               (sweeping),
+    .a_read                 (a_read),
+    .a_index                (a_index),
+    .m_hit                  (m_hit),
+    .m_miss                 (m_miss),
+    .m_valid_by_issue       (m_valid_by_issue),
+    .m_addr                 (m_addr),
+    .fill_valid             (fill_valid),
+    .fill_addr              (fill_addr),
+    .wait_valid             (wait_valid),
+    .wait_addr              (wait_addr),
+    .alloc_by_issue         (alloc_by_issue),
+    .lookup                 (lookup),
+    .lookup_hit             (lookup_hit),
+    .refill                 (refill),
+    .window_select          (window_select),
+    .issue                  (issue),
+    .issue_error_by_issue   (issue_error_by_issue),
+    .advance                (advance),
+    .switch_stream_by_issue (switch_stream_by_issue),
+    .predict_by_issue       (predict_by_issue),
+    .predict_block          (predict_block),
+    .packet_id              (packet_id),
+    .target_pending         (target_pending),
+    .run                    (run),
+    .flush_go_by_issue      (flush_go_by_issue),
+    .target_go_by_issue     (target_go_by_issue),
+    .target_delay_by_issue  (target_delay_by_issue),
+    .redirect_target        (redirect_target),
+    .queue_flush_by_issue   (queue_flush_by_issue),
+    .queue_discard_by_issue (queue_discard_by_issue),
+    .st_idle                (st_idle),
+    .st_stopped             (st_stopped),
+    .ev_redirect            (ev_redirect)
   );
 
   ifu_fetch_buffer #(
@@ -236,7 +237,8 @@ module ifu #(
     .clk              (clk),
     .rst_n            (rst_clk_n),
     .scan_mode        (scan_mode),
-    .alloc            (alloc),
+    .issue            (issue),
+    .alloc_by_issue   (alloc_by_issue),
     .lookup           (lookup),
     .lookup_hit       (lookup_hit),
     .m_data           (m_data),
@@ -256,50 +258,50 @@ module ifu #(
   );
 
   ifu_aligner u_aligner (
-    .clk              (clk),
-    .rst_n            (rst_clk_n),
-    .window_data      (window_data),
-    .window_filled    (window_filled),
-    .window_error     (window_error),
-    .head_pred_valid  (head_pred_valid),
-    .head_pred_pos    (head_pred_pos),
-    .head_pred_target (head_pred_target),
-    .run              (run),
-    .queue_full       (queue_full),
-    .loop_en          (loop_en),
-    .btb_en           (btb_en),
-    .flush_go         (flush_go),
-    .target_go        (target_go),
-    .target_delay     (target_delay),
-    .redirect_target  (redirect_target),
-    .lt_pc            (lt_pc),
-    .lt_hit           (lt_hit),
-    .lt_final         (lt_final),
-    .lt_target        (lt_target),
-    .lt_take          (lt_take),
-    .issue            (issue),
-    .issue_error      (issue_error),
-    .advance          (advance),
-    .switch_stream    (switch_stream),
-    .predict          (predict),
-    .predict_block    (predict_block),
-    .packet_id        (packet_id),
-    .target_pending   (target_pending),
-    .q_slot_valid     (q_slot_valid),
-    .q_slot_insn      (q_slot_insn),
-    .q_pc             (q_pc),
-    .q_length         (q_length),
-    .q_pred_taken     (q_pred_taken),
-    .q_pred_target    (q_pred_target),
-    .q_loop_end       (q_loop_end),
-    .q_error          (q_error)
+    .clk                    (clk),
+    .rst_n                  (rst_clk_n),
+    .window_data            (window_data),
+    .window_filled          (window_filled),
+    .window_error           (window_error),
+    .head_pred_valid        (head_pred_valid),
+    .head_pred_pos          (head_pred_pos),
+    .head_pred_target       (head_pred_target),
+    .run                    (run),
+    .queue_full             (queue_full),
+    .loop_en                (loop_en),
+    .btb_en                 (btb_en),
+    .flush_go_by_issue      (flush_go_by_issue),
+    .target_go_by_issue     (target_go_by_issue),
+    .target_delay_by_issue  (target_delay_by_issue),
+    .redirect_target        (redirect_target),
+    .lt_pc                  (lt_pc),
+    .lt_hit                 (lt_hit),
+    .lt_final               (lt_final),
+    .lt_target              (lt_target),
+    .lt_take_by_issue       (lt_take_by_issue),
+    .issue                  (issue),
+    .issue_error_by_issue   (issue_error_by_issue),
+    .advance                (advance),
+    .switch_stream_by_issue (switch_stream_by_issue),
+    .predict_by_issue       (predict_by_issue),
+    .predict_block          (predict_block),
+    .packet_id              (packet_id),
+    .target_pending         (target_pending),
+    .q_slot_valid           (q_slot_valid),
+    .q_slot_insn            (q_slot_insn),
+    .q_pc                   (q_pc),
+    .q_length               (q_length),
+    .q_pred_taken           (q_pred_taken),
+    .q_pred_target          (q_pred_target),
+    .q_loop_end             (q_loop_end),
+    .q_error                (q_error)
   );
 
   ifu_issue_queue u_issue_queue (
     .clk                (clk),
     .rst_n              (rst_clk_n),
     .scan_mode          (scan_mode),
-    .write              (issue),
+    .issue              (issue),
     .w_slot_valid       (q_slot_valid),
     .w_slot_insn        (q_slot_insn),
     .w_pc               (q_pc),
@@ -310,8 +312,8 @@ module ifu #(
     .w_loop_end         (q_loop_end),
     .w_error            (q_error),
     .full               (queue_full),
-    .flush              (queue_flush),
-    .discard            (queue_discard),
+    .queue_flush_by_issue (queue_flush_by_issue),
+    .queue_discard_by_issue (queue_discard_by_issue),
     .rdr_packet_id      (rdr_packet_id),
     .dsp_valid          (dsp_valid),
     .dsp_slot_valid     (dsp_slot_valid),
@@ -351,14 +353,16 @@ module ifu #(
     .port_busy     (port_busy),
     .sweeping      (sweeping),
     .sweep_index   (sweep_index),
-    .m_valid       (m_valid),
+    .issue         (issue),
+    .m_valid_by_issue (m_valid_by_issue),
     .m_addr        (m_addr),
     .m_hit         (m_hit),
     .m_miss        (m_miss),
     .m_data        (m_data),
     .miss_valid    (miss_valid),
     .miss_addr     (miss_addr),
-    .ev_miss       (ev_miss),
+    .lookup_miss_by_issue (lookup_miss_by_issue),
+    .ev_miss_by_issue (ev_miss_by_issue),
     .install_valid (install_valid),
     .install_addr  (install_addr),
     .install_data  (install_data),
@@ -378,8 +382,9 @@ module ifu #(
     .clk           (clk),
     .rst_n         (rst_clk_n),
     .prefetch_en   (prefetch_en),
+    .issue         (issue),
     .m_addr        (m_addr),
-    .lookup_miss   (ev_miss),
+    .lookup_miss_by_issue (lookup_miss_by_issue),
     .miss_valid    (miss_valid),
     .miss_addr     (miss_addr),
     .wait_valid    (wait_valid),
@@ -536,21 +541,22 @@ module ifu #(
   );
 
   ifu_loop_table u_loop_table (
-    .clk          (clk),
-    .rst_n        (rst_clk_n),
-    .scan_mode    (scan_mode),
-    .sweeping     (sweeping),
-    .loop_en      (loop_en),
-    .upd_valid    (upd_valid),
-    .upd_pc       (upd_pc),
-    .upd_target   (upd_target),
-    .upd_taken    (upd_taken),
-    .upd_loop_end (upd_loop_end),
-    .lt_pc        (lt_pc),
-    .lt_take      (lt_take),
-    .lt_hit       (lt_hit),
-    .lt_final     (lt_final),
-    .lt_target    (lt_target)
+    .clk              (clk),
+    .rst_n            (rst_clk_n),
+    .scan_mode        (scan_mode),
+    .sweeping         (sweeping),
+    .loop_en          (loop_en),
+    .upd_valid        (upd_valid),
+    .upd_pc           (upd_pc),
+    .upd_target       (upd_target),
+    .upd_taken        (upd_taken),
+    .upd_loop_end     (upd_loop_end),
+    .lt_pc            (lt_pc),
+    .issue            (issue),
+    .lt_take_by_issue (lt_take_by_issue),
+    .lt_hit           (lt_hit),
+    .lt_final         (lt_final),
+    .lt_target        (lt_target)
   );
 
   // REGISTER PORT
@@ -584,11 +590,12 @@ module ifu #(
     .acc_wdata          (acc_wdata),
     .acc_rdata          (acc_rdata),
     .acc_error          (acc_error),
+    .issue              (issue),
     .ev_packet          (ev_packet),
-    .ev_miss            (ev_miss),
+    .ev_miss_by_issue   (ev_miss_by_issue),
     .ev_prefetch        (ev_prefetch),
     .ev_redirect        (ev_redirect),
-    .ev_prediction      (predict),
+    .ev_prediction_by_issue (predict_by_issue),
     .ev_credit_stall    (ev_credit_stall),
     .st_sweeping        (sweeping),
     .st_stopped         (st_stopped),

@@ -16,9 +16,9 @@ module ifu_aligner (
   input  logic               queue_full,
   input  logic               loop_en,
   input  logic               btb_en,
-  input  logic               flush_go,
-  input  logic               target_go,
-  input  logic [2:0]         target_delay,
+  input  logic [1:0]         flush_go_by_issue,
+  input  logic [1:0]         target_go_by_issue,
+  input  logic [1:0][2:0]    target_delay_by_issue,
   input  logic [23:1]        redirect_target,
 
   // LOOP TABLE
@@ -26,14 +26,14 @@ module ifu_aligner (
   input  logic               lt_hit,
   input  logic               lt_final,
   input  logic [23:1]        lt_target,
-  output logic               lt_take,
+  output logic [1:0]         lt_take_by_issue,
 
   // FETCH CONTROL
-  output logic               issue,
-  output logic               issue_error,
+  (* keep *) output logic    issue,             // one net for every select, held by the layout's bound
+  output logic [1:0]         issue_error_by_issue,
   output logic [2:1]         advance,          // blocks released, one-hot
-  output logic               switch_stream,
-  output logic               predict,
+  output logic [1:0]         switch_stream_by_issue,
+  output logic [1:0]         predict_by_issue,
   output logic [23:4]        predict_block,
   output logic [4:0]         packet_id,
   output logic               target_pending,
@@ -119,11 +119,34 @@ module ifu_aligner (
   assign stop[7] = 1'b1;
   assign member[0] = 1'b1;
 
+  // LOOP-END BRANCH IN THE PACKET
+  // The term is selected by the packet's last instruction, as next is, and kept as a net of its own
+  // without the error term, so that the layout can hold it early. The next dispatcher stepping issues a
+  // loop-end packet only with two credits in hand, and that rule takes this net inside the aligner's cycle.
+  logic [7:0]         last;                    // instruction i ends the packet
+  logic [7:0]         loop_at;                 // instruction i is a loop-end branch
+  logic [7:0]         loop_through;            // a loop-end branch among instructions 0 to i
+  (* keep *) logic    any_loop;
+
+  assign last = member & stop;
+
+  for (genvar i = 0; i < 8; i++) begin : g_loop_at
+    assign loop_at[i] = |(start[i] & loop_branch);
+  end
+
+  assign loop_through[0] = loop_at[0];
+
+  for (genvar i = 1; i < 8; i++) begin : g_loop_through
+    assign loop_through[i] = loop_through[i - 1] | loop_at[i];
+  end
+
+  assign any_loop = |(last & loop_through);
+
   always_comb begin
     next = '0;
     taken = '0;
     for (int i = 0; i < 8; i++) begin
-      next = next | ({24{member[i] & stop[i]}} & start[i + 1]);
+      next = next | ({24{last[i]}} & start[i + 1]);
       taken = taken | ({24{member[i]}} & start[i]);
     end
   end
@@ -148,8 +171,8 @@ module ifu_aligner (
   assign filled_ok = window_filled[0] & (~reach_one | window_filled[1]) & (~reach_two | window_filled[2]);
   assign error_packet = window_error[0] | (reach_one & window_error[1]) | (reach_two & window_error[2]);
   assign issue = run & ~queue_full & filled_ok;
-  assign issue_error = issue & error_packet;
-  assign switch_stream = issue & (delay_q == 3'd1);
+  assign issue_error_by_issue = {error_packet, 1'b0};
+  assign switch_stream_by_issue = {delay_q == 3'd1, 1'b0};
   assign target_pending = (delay_q != 3'd0);
   assign packet_id = id_q;
 
@@ -186,9 +209,9 @@ module ifu_aligner (
   assign predicted = loop_hit ? lt_target : head_pred_target;
   assign q_pred_taken = first_slot & (loop_taken | btb_taken);
   assign q_pred_target = q_pred_taken ? predicted : 23'b0;
-  assign predict = issue & q_pred_taken;
+  assign predict_by_issue = {q_pred_taken, 1'b0};
   assign predict_block = predicted[23:4];
-  assign lt_take = issue & first_slot & loop_hit;
+  assign lt_take_by_issue = {first_slot & loop_hit, 1'b0};
 
   // EXPANSION AND LANE STEERING
   // Lanes are built per halfword position rather than per instruction, so
@@ -222,7 +245,7 @@ module ifu_aligner (
     end
   end
 
-  assign q_loop_end = ~error_packet & (|(taken & loop_branch));
+  assign q_loop_end = ~error_packet & any_loop;
   assign q_error = error_packet;
 
   // NEXT POSITION
@@ -232,44 +255,63 @@ module ifu_aligner (
   assign block_plus_one = block_q + 20'd1;
   assign block_plus_two = block_q + 20'd2;
 
-  always_comb begin
-    offset_d = offset_q;
-    block_d = block_q;
-    delay_d = delay_q;
-    target_d = target_q;
-    id_d = id_q;
+  // NEXT POSITION BY ISSUE
+  // The position is formed for both outcomes of this cycle's issue from early signals, and the issue
+  // picks one at the registers, because the ECO revision's rule makes the issue the latest net here.
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
+  for (genvar v = 0; v < 2; v++) begin : g_issue
+    (* keep *) logic [7:0]  offset_d;
+    (* keep *) logic [23:4] block_d;
+    (* keep *) logic [2:0]  delay_d;
+    (* keep *) logic [23:1] target_d;
+    (* keep *) logic [4:0]  id_d;
 
-    if (issue) begin
-      id_d = id_q + 5'd1;
-      if (delay_q == 3'd1) begin
-        offset_d = 8'b1 << target_q[3:1];
-        block_d = target_q[23:4];
-      end else begin
-        offset_d = offset_next;
-        if (advance[2]) begin
-          block_d = block_plus_two;
-        end else if (advance[1]) begin
-          block_d = block_plus_one;
+    always_comb begin
+      offset_d = offset_q;
+      block_d = block_q;
+      delay_d = delay_q;
+      target_d = target_q;
+      id_d = id_q;
+
+      if (v == 1) begin
+        id_d = id_q + 5'd1;
+        if (delay_q == 3'd1) begin
+          offset_d = 8'b1 << target_q[3:1];
+          block_d = target_q[23:4];
+        end else begin
+          offset_d = offset_next;
+          if (advance[2]) begin
+            block_d = block_plus_two;
+          end else if (advance[1]) begin
+            block_d = block_plus_one;
+          end
+        end
+        if (target_pending) begin
+          delay_d = delay_q - 3'd1;
+        end else if (q_pred_taken) begin
+          delay_d = 3'd4;
+          target_d = predicted;
         end
       end
-      if (target_pending) begin
-        delay_d = delay_q - 3'd1;
-      end else if (q_pred_taken) begin
-        delay_d = 3'd4;
-        target_d = predicted;
+
+      // The redirect acts after the issue of the same cycle.
+      if (flush_go_by_issue[v]) begin
+        offset_d = 8'b1 << redirect_target[3:1];
+        block_d = redirect_target[23:4];
+        delay_d = 3'd0;
+      end else if (target_go_by_issue[v]) begin
+        delay_d = target_delay_by_issue[v];
+        target_d = redirect_target;
       end
     end
-
-    // The redirect acts after the issue of the same cycle.
-    if (flush_go) begin
-      offset_d = 8'b1 << redirect_target[3:1];
-      block_d = redirect_target[23:4];
-      delay_d = 3'd0;
-    end else if (target_go) begin
-      delay_d = target_delay;
-      target_d = redirect_target;
-    end
   end
+
+  assign offset_d = issue ? g_issue[1].offset_d : g_issue[0].offset_d;
+  assign block_d = issue ? g_issue[1].block_d : g_issue[0].block_d;
+  assign delay_d = issue ? g_issue[1].delay_d : g_issue[0].delay_d;
+  assign target_d = issue ? g_issue[1].target_d : g_issue[0].target_d;
+  assign id_d = issue ? g_issue[1].id_d : g_issue[0].id_d;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

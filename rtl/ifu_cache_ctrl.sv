@@ -11,7 +11,8 @@ module ifu_cache_ctrl (
   output logic [7:0]    sweep_index,
 
   // STAGE M
-  input  logic          m_valid,
+  input  logic          issue,
+  input  logic [1:0]    m_valid_by_issue,
   input  logic [23:4]   m_addr,
   output logic          m_hit,
   output logic          m_miss,
@@ -20,7 +21,8 @@ module ifu_cache_ctrl (
   // MISS AND INSTALL
   output logic          miss_valid,       // miss registered at the end of the previous cycle
   output logic [23:4]   miss_addr,
-  output logic          ev_miss,
+  output logic [1:0]    lookup_miss_by_issue,
+  output logic [1:0]    ev_miss_by_issue,
   input  logic          install_valid,
   input  logic [23:4]   install_addr,
   input  logic [127:0]  install_data,
@@ -109,7 +111,7 @@ module ifu_cache_ctrl (
   logic hit_way0;
   logic hit_way1;
   logic forward;
-  logic lookup;
+  logic install_same_set;
   logic miss_registered;
 
   assign hit_way0 = tag_dout[12] & (tag_dout[11:0] == m_addr[23:12]);
@@ -122,16 +124,34 @@ module ifu_cache_ctrl (
                 | ({128{hit_way1}} & data_dout_w1)
                 | ({128{forward}} & install_data);
 
+  // An install of the same set in the lookup cycle wins and drops the hit's LRU result.
+  assign install_same_set = install_valid & (install_set == m_addr[11:4]);
+
+  // ISSUE CASES
+  // The stage M valid comes late behind the aligner's issue, so the lookup is
+  // formed for both values of the issue and the issue selects at the flops.
   // The block looked up in the cycle after a miss is cancelled.
-  assign lookup = m_valid & ~miss_registered;
-  assign ev_miss = lookup & ~m_hit;
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
+  for (genvar v = 0; v < 2; v++) begin : g_issue
+    logic lookup;
+    (* keep *) logic lookup_miss;
+    (* keep *) logic lookup_hit;
+
+    assign lookup = m_valid_by_issue[v] & ~miss_registered;
+    assign lookup_miss = lookup & ~m_hit;
+    assign lookup_hit = lookup & (hit_way0 | hit_way1) & ~install_same_set;
+  end
+
+  assign lookup_miss_by_issue = {g_issue[1].lookup_miss, g_issue[0].lookup_miss};
+  assign ev_miss_by_issue = lookup_miss_by_issue;
 
   // MISS REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       miss_registered <= 1'b0;
     end else begin
-      miss_registered <= ev_miss;
+      miss_registered <= issue ? g_issue[1].lookup_miss : g_issue[0].lookup_miss;
     end
   end
 
@@ -144,17 +164,12 @@ module ifu_cache_ctrl (
   // LRU UPDATE
   // A hit's new LRU bit is registered with the lookup and written in the next
   // cycle, so that the late hit signals reach two flops rather than every set.
-  // An install of the same set in the lookup cycle wins and drops it.
-  logic lookup_hit;
-
-  assign lookup_hit = lookup & (hit_way0 | hit_way1) & ~(install_valid & (install_set == m_addr[11:4]));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lru_pending <= 1'b0;
       lru_pending_value <= 1'b0;
     end else begin
-      lru_pending <= lookup_hit;
+      lru_pending <= issue ? g_issue[1].lookup_hit : g_issue[0].lookup_hit;
       lru_pending_value <= hit_way0;
     end
   end

@@ -12,11 +12,12 @@ module ifu_csr (
   output logic        acc_error,
 
   // EVENTS
+  input  logic        issue,
   input  logic        ev_packet,
-  input  logic        ev_miss,
+  input  logic [1:0]  ev_miss_by_issue,
   input  logic        ev_prefetch,
   input  logic        ev_redirect,
-  input  logic        ev_prediction,
+  input  logic [1:0]  ev_prediction_by_issue,
   input  logic        ev_credit_stall,
 
   // STATUS
@@ -44,7 +45,6 @@ module ifu_csr (
   logic                      mapped;
   logic [2:0]                ctrl;
   logic [31:0]               status;
-  logic [COUNTERS-1:0]       events;
   logic [COUNTERS-1:0]       count_write;
   logic [COUNTERS-1:0][31:0] count;
   logic [COUNTERS-1:0][31:0] count_base;
@@ -81,21 +81,30 @@ module ifu_csr (
   // EVENT COUNTERS
   // Several events come late in the cycle, so each is registered first and
   // added one cycle later. A counter reads as its base plus the pending event,
-  // which gives the same value in every cycle as an immediate count.
-  assign events = {ev_credit_stall, ev_prediction, ev_redirect, ev_prefetch, ev_miss, ev_packet};
+  // which gives the same value in every cycle as an immediate count. The miss
+  // and prediction events follow the aligner's issue, so the pending events
+  // are formed for both values of the issue and the issue selects at the flops.
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
+  for (genvar v = 0; v < 2; v++) begin : g_issue
+    logic [COUNTERS-1:0] events;
+    (* keep *) logic [COUNTERS-1:0] count_pending_d;
+
+    assign events = {ev_credit_stall, ev_prediction_by_issue[v], ev_redirect, ev_prefetch, ev_miss_by_issue[v], ev_packet};
+    assign count_pending_d = events & ~count_write;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_base <= '0;
       count_pending <= '0;
     end else begin
+      count_pending <= issue ? g_issue[1].count_pending_d : g_issue[0].count_pending_d;
       for (int i = 0; i < COUNTERS; i++) begin
         if (count_write[i]) begin
           count_base[i] <= acc_wdata;
-          count_pending[i] <= 1'b0;
         end else begin
           count_base[i] <= count[i];
-          count_pending[i] <= events[i];
         end
       end
     end

@@ -7,7 +7,8 @@ module ifu_fetch_buffer #(
   input  logic                                scan_mode,
 
   // WRITE
-  input  logic [FETCH_BLOCKS-1:0]             alloc,            // allocated in stage A
+  input  logic                                issue,
+  input  logic [1:0][FETCH_BLOCKS-1:0]        alloc_by_issue,   // allocated in stage A
   input  logic [FETCH_BLOCKS-1:0]             lookup,           // in its lookup cycle
   input  logic                                lookup_hit,       // that lookup hit
   input  logic [127:0]                        m_data,
@@ -75,13 +76,24 @@ module ifu_fetch_buffer #(
     assign pred_pos_q[b] = pred_pos;
     assign pred_target_q[b] = pred_target;
 
+    // An allocation clears the flag ahead of a fill in the same cycle.
+    logic filled_kept;
+
+    assign filled_kept = filled_q[b] | (lookup[b] & lookup_hit) | refill[b];
+
+    // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+    // into a register's enable logic.
+    for (genvar v = 0; v < 2; v++) begin : g_issue
+      (* keep *) logic filled_d;
+
+      assign filled_d = filled_kept & ~alloc_by_issue[v][b];
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         filled_q[b] <= 1'b0;
-      end else if (alloc[b]) begin
-        filled_q[b] <= 1'b0;
-      end else if ((lookup[b] & lookup_hit) | refill[b]) begin
-        filled_q[b] <= 1'b1;
+      end else begin
+        filled_q[b] <= issue ? g_issue[1].filled_d : g_issue[0].filled_d;
       end
     end
   end

@@ -5,7 +5,7 @@ module ifu_issue_queue (
   input  logic          scan_mode,
 
   // WRITE
-  input  logic          write,
+  input  logic          issue,
   input  logic [7:0]    w_slot_valid,
   input  logic [255:0]  w_slot_insn,
   input  logic [23:1]   w_pc,
@@ -18,8 +18,8 @@ module ifu_issue_queue (
   output logic          full,
 
   // DISCARD
-  input  logic          flush,
-  input  logic          discard,
+  input  logic [1:0]    queue_flush_by_issue,
+  input  logic [1:0]    queue_discard_by_issue,
   input  logic [4:0]    rdr_packet_id,
 
   // DISPATCHER
@@ -69,8 +69,7 @@ module ifu_issue_queue (
   logic [DEPTH-1:0] tail;
   logic [DEPTH-1:0] head_d;
   logic [DEPTH-1:0] pop;
-  logic [DEPTH-1:0] push;
-  logic [DEPTH-1:0] valid_d;
+  logic [DEPTH-1:0] remaining;
   logic             send;
 
   assign send = head_valid_q & (credit_q != 3'd0);
@@ -87,7 +86,7 @@ module ifu_issue_queue (
 
   assign head_d = send ? {head_q[DEPTH-2:0], head_q[DEPTH-1]} : head_q;
   assign pop = send ? head_q : '0;
-  assign push = write ? tail : '0;
+  assign remaining = valid_q & ~pop;
 
   // ENTRIES
   entry_t [DEPTH-1:0] entry_q;
@@ -103,23 +102,6 @@ module ifu_issue_queue (
   assign entry_in.pred_target = w_pred_target;
   assign entry_in.loop_end = w_loop_end;
   assign entry_in.error = w_error;
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    ifu_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (push[i]),
-      .scan_mode (scan_mode),
-      .gclk      (entry_clk[i])
-    );
-
-    entry_t stored;
-
-    always_ff @(posedge entry_clk[i]) begin
-      stored <= entry_in;
-    end
-
-    assign entry_q[i] = stored;
-  end
 
   // DISCARD BY PACKET ID
   // A packet is kept when its id is one of the four after R. Because R is a
@@ -144,13 +126,61 @@ module ifu_issue_queue (
     keep_new = near_branch(w_packet_id, rdr_packet_id);
   end
 
-  always_comb begin
-    valid_d = (valid_q & ~pop) | push;
-    if (flush) begin
-      valid_d = '0;
-    end else if (discard) begin
-      valid_d = (valid_q & ~pop & keep) | (push & {DEPTH{keep_new}});
+  // NEXT STATE WITH AND WITHOUT THE ISSUE
+  // The late issue only picks between the two results at the flops.
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
+  for (genvar v = 0; v < 2; v++) begin : g_issue
+    logic [DEPTH-1:0] push;
+    (* keep *) logic [DEPTH-1:0] valid_d;
+    logic [DEPTH-1:0] error_d;
+    (* keep *) logic             full_d;
+    (* keep *) logic             head_valid_d;
+    logic             head_error_d;
+    (* keep *) logic             lane_valid_d;
+
+    assign push = 1'(v) ? tail : '0;
+
+    always_comb begin
+      valid_d = remaining | push;
+      if (queue_flush_by_issue[v]) begin
+        valid_d = '0;
+      end else if (queue_discard_by_issue[v]) begin
+        valid_d = (remaining & keep) | (push & {DEPTH{keep_new}});
+      end
     end
+
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        error_d[i] = push[i] ? w_error : entry_q[i].error;
+      end
+    end
+
+    assign full_d = &valid_d;
+    assign head_valid_d = |(valid_d & head_d);
+    assign head_error_d = |(head_d & error_d);
+    assign lane_valid_d = head_valid_d & ~head_error_d;
+  end
+
+  // ENTRY STORAGE
+  // The tail entry takes the aligner's output in every cycle, issued or not, so that the late issue stays
+  // off the gate enables, whose clock arrives ahead of the leaves. A free entry's fields are never read:
+  // the port reads them as zero and the discard masks them with the valid bits.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    ifu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (tail[i]),
+      .scan_mode (scan_mode),
+      .gclk      (entry_clk[i])
+    );
+
+    entry_t stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= entry_in;
+    end
+
+    assign entry_q[i] = stored;
   end
 
   // REGISTERS
@@ -163,9 +193,9 @@ module ifu_issue_queue (
       credit_q <= 3'd4;
     end else begin
       head_q <= head_d;
-      valid_q <= valid_d;
-      head_valid_q <= |(valid_d & head_d);
-      full_q <= &valid_d;
+      valid_q <= issue ? g_issue[1].valid_d : g_issue[0].valid_d;
+      head_valid_q <= issue ? g_issue[1].head_valid_d : g_issue[0].head_valid_d;
+      full_q <= issue ? g_issue[1].full_d : g_issue[0].full_d;
       credit_q <= credit_q - 3'(send) + 3'(dsp_credit);
     end
   end
@@ -177,19 +207,9 @@ module ifu_issue_queue (
   // early head pointer. Whether the head is valid, and for the lanes whether
   // it is an error packet, comes late and is held in one flop for each copy,
   // applied after the mux.
-  logic [DEPTH-1:0]      error_d;
-  logic                  head_error_d;
   logic [7:0][DEPTH-1:0] lane_head_q;
   logic [DEPTH-1:0]      field_head_q;
   logic [7:0]            lane_valid_q;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      error_d[i] = push[i] ? w_error : entry_q[i].error;
-    end
-  end
-
-  assign head_error_d = |(head_d & error_d);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -199,7 +219,7 @@ module ifu_issue_queue (
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
         lane_head_q[lane] <= head_d;
-        lane_valid_q[lane] <= |(valid_d & head_d) & ~head_error_d;
+        lane_valid_q[lane] <= issue ? g_issue[1].lane_valid_d : g_issue[0].lane_valid_d;
       end
       field_head_q <= head_d;
     end

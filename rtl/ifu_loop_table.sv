@@ -15,7 +15,8 @@ module ifu_loop_table (
 
   // LOOKUP
   input  logic [23:1]   lt_pc,
-  input  logic          lt_take,
+  input  logic          issue,
+  input  logic [1:0]    lt_take_by_issue,
   output logic          lt_hit,
   output logic          lt_final,
   output logic [23:1]   lt_target
@@ -194,8 +195,8 @@ module ifu_loop_table (
   end
 
   // GATED GROUPS
-  // The gate opens on a lookup match before lt_take is known, to keep the late
-  // issue decision off the gate enable.
+  // The gate opens on a lookup match before the take is known, to keep the
+  // late issue decision off the gate enable.
   logic [GROUPS-1:0] group_enable;
   logic [GROUPS-1:0] group_clk;
 
@@ -216,6 +217,7 @@ module ifu_loop_table (
       logic [9:0]  entry_trip_code;
       logic [9:0]  entry_resolved;
       logic [9:0]  entry_speculative;
+      logic [9:0]  speculative_kept;
 
       always_ff @(posedge group_clk[g] or negedge rst_n) begin
         if (!rst_n) begin
@@ -227,6 +229,16 @@ module ifu_loop_table (
 
       // A prediction made with the bypassed counts already holds the update's
       // clearing, so it wins over the pending clear.
+      assign speculative_kept = (pending_select[e] && clear_speculative) ? 10'd0 : entry_speculative;
+
+      // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+      // into a register's enable logic.
+      for (genvar v = 0; v < 2; v++) begin : g_issue
+        (* keep *) logic [9:0] speculative_d;
+
+        assign speculative_d = (lt_take_by_issue[v] && lookup_match[e]) ? predicted_speculative : speculative_kept;
+      end
+
       always_ff @(posedge group_clk[g]) begin
         if (replacing[e]) begin
           entry_end <= pending_pc;
@@ -238,11 +250,7 @@ module ifu_loop_table (
           entry_trip_code <= new_trip_code;
           entry_resolved <= new_resolved;
         end
-        if (lt_take && lookup_match[e]) begin
-          entry_speculative <= predicted_speculative;
-        end else if (pending_select[e] && clear_speculative) begin
-          entry_speculative <= 10'd0;
-        end
+        entry_speculative <= issue ? g_issue[1].speculative_d : g_issue[0].speculative_d;
       end
 
       assign valid[e] = entry_valid;

@@ -5,8 +5,9 @@ module ifu_refill (
   input  logic          prefetch_en,
 
   // LOOKUP AND MISS
+  input  logic          issue,
   input  logic [23:4]   m_addr,
-  input  logic          lookup_miss,      // the lookup of this cycle missed, late in the cycle
+  input  logic [1:0]    lookup_miss_by_issue,  // the lookup of this cycle missed, late in the cycle
   input  logic          miss_valid,       // miss registered at the end of the previous cycle
   input  logic [23:4]   miss_addr,
   input  logic          wait_valid,       // a block waits, as at the start of the cycle
@@ -77,7 +78,6 @@ module ifu_refill (
   logic          lookup_demand;
   logic [23:4]   lookup_next;
   logic          lookup_next_read;        // next line already being read
-  logic          lookup_new_demand;
   logic          case_buffer;
   logic          case_prefetch;
   logic          case_demand;
@@ -95,7 +95,6 @@ module ifu_refill (
   assign lookup_next_read = ((buffer_state != BUFFER_EMPTY) & (buffer_line == lookup_next))
                           | (demand_busy & (demand_line == lookup_next))
                           | (demand_request & (demand_request_line == lookup_next));
-  assign lookup_new_demand = lookup_miss & ~lookup_buffer & ~lookup_prefetch & ~lookup_demand;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,13 +172,22 @@ module ifu_refill (
   assign install_addr = demand_install ? demand_line : (prefetch_take ? buffer_line : miss_addr);
   assign install_data = demand_install ? demand_data : buffer_data;
 
+  // READ BEATS
+  logic          demand_return;
+  logic          prefetch_return;
+  logic          beat_error;
+
+  assign demand_return = axi_rvalid & ~axi_rid & demand_busy;
+  assign prefetch_return = axi_rvalid & axi_rid & (buffer_state == BUFFER_BUSY);
+  assign beat_error = axi_rresp[1];
+
   // AR REGISTER
   // A miss that will read its line on the demand ID keeps any prefetch out of
   // the AR register at the end of its lookup cycle, and drops a waiting
   // prefetch of that line, so that no line is read on both IDs. That miss is
   // known only late in the cycle, so it reaches the valid flag, the request
-  // and the buffer state alone. The address and ID may load without it,
-  // because they are not looked at while the valid flag is low.
+  // and the buffer state and line alone. The address and ID may load without
+  // it, because they are not looked at while the valid flag is low.
   logic          ar_free;
   logic          demand_want;
   logic [23:4]   demand_want_line;
@@ -188,7 +196,6 @@ module ifu_refill (
   logic [23:4]   prefetch_want_line;
   logic          demand_load;
   logic          prefetch_ready;
-  logic          prefetch_load;
 
   assign ar_free = ~ar_valid | axi_arready;
 
@@ -200,7 +207,41 @@ module ifu_refill (
 
   assign demand_load = ar_free & demand_want & ~demand_busy;
   assign prefetch_ready = ar_free & prefetch_want & ~demand_want & (buffer_state != BUFFER_BUSY);
-  assign prefetch_load = prefetch_ready & ~lookup_new_demand;
+
+  // ISSUE CASES
+  // The lookup's miss comes late behind the aligner's issue, so every flop
+  // behind it has its next value formed for both values of the issue, and the
+  // issue selects at the flop.
+  logic [1:0]    buffer_state_no_load;
+
+  always_comb begin
+    if (prefetch_return) begin
+      buffer_state_no_load = BUFFER_HELD;
+    end else if (prefetch_take || (buffer_fill && buffer_state == BUFFER_HELD)) begin
+      buffer_state_no_load = BUFFER_EMPTY;
+    end else begin
+      buffer_state_no_load = buffer_state;
+    end
+  end
+
+  // The next values of both cases are kept as nets, so that synthesis cannot fold the issue back
+  // into a register's enable logic.
+  for (genvar v = 0; v < 2; v++) begin : g_issue
+    logic          lookup_new_demand;
+    logic          prefetch_load;
+    (* keep *) logic          ar_valid_d;
+    (* keep *) logic          prefetch_request_d;
+    (* keep *) logic [1:0]    buffer_state_d;
+    (* keep *) logic [23:4]   buffer_line_d;
+
+    assign lookup_new_demand = lookup_miss_by_issue[v] & ~lookup_buffer & ~lookup_prefetch & ~lookup_demand;
+    assign prefetch_load = prefetch_ready & ~lookup_new_demand;
+
+    assign ar_valid_d = ar_free ? (demand_load | prefetch_load) : ar_valid;
+    assign prefetch_request_d = prefetch_want & ~prefetch_load;
+    assign buffer_state_d = prefetch_load ? BUFFER_BUSY : buffer_state_no_load;
+    assign buffer_line_d = prefetch_load ? prefetch_want_line : buffer_line;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,9 +249,7 @@ module ifu_refill (
       ar_line <= 20'd0;
       ar_id <= 1'b0;
     end else begin
-      if (ar_free) begin
-        ar_valid <= demand_load | prefetch_load;
-      end
+      ar_valid <= issue ? g_issue[1].ar_valid_d : g_issue[0].ar_valid_d;
       if (demand_load | prefetch_ready) begin
         ar_line <= demand_load ? demand_want_line : prefetch_want_line;
         ar_id <= ~demand_load;
@@ -227,15 +266,7 @@ module ifu_refill (
   // itself is the ready flag.
   assign axi_rready = rst_n;
 
-  // READ BEATS
-  logic          demand_return;
-  logic          prefetch_return;
-  logic          beat_error;
-
-  assign demand_return = axi_rvalid & ~axi_rid & demand_busy;
-  assign prefetch_return = axi_rvalid & axi_rid & (buffer_state == BUFFER_BUSY);
-  assign beat_error = axi_rresp[1];
-
+  // DEMAND READ
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       demand_request <= 1'b0;
@@ -271,16 +302,10 @@ module ifu_refill (
       buffer_arrived <= 1'b0;
       buffer_waited <= 1'b0;
     end else begin
-      prefetch_request <= prefetch_want & ~prefetch_load;
+      prefetch_request <= issue ? g_issue[1].prefetch_request_d : g_issue[0].prefetch_request_d;
       buffer_arrived <= prefetch_return;
       buffer_waited <= prefetch_return & prefetch_waiting;
-      if (prefetch_load) begin
-        buffer_state <= BUFFER_BUSY;
-      end else if (prefetch_return) begin
-        buffer_state <= BUFFER_HELD;
-      end else if (prefetch_take || (buffer_fill && buffer_state == BUFFER_HELD)) begin
-        buffer_state <= BUFFER_EMPTY;
-      end
+      buffer_state <= issue ? g_issue[1].buffer_state_d : g_issue[0].buffer_state_d;
     end
   end
 
@@ -288,9 +313,7 @@ module ifu_refill (
     if (new_prefetch) begin
       prefetch_request_line <= next_line;
     end
-    if (prefetch_load) begin
-      buffer_line <= prefetch_want_line;
-    end
+    buffer_line <= issue ? g_issue[1].buffer_line_d : g_issue[0].buffer_line_d;
     if (prefetch_return) begin
       buffer_error <= beat_error;
       buffer_data <= axi_rdata;
