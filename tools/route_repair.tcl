@@ -15,5 +15,9 @@ check_run -allow RCX-0572
 # rounds' own repair would add load gates.
 # Slews keep a quarter of their limit in hand for the antenna diodes that the later stage adds: without it,
 # 34 pins on diode-loaded channel nets ended over 0.75 ns at sign-off (r18).
+# The repair on r35 stopped 0.08 ns short on the refill unit's line buffer, with room to spare, because
+# at the default price a further step gained less period than it cost in area (RSZ-9933). Cell area counts
+# for little in this core, so a percent of period is priced at 20 percent of area.
+set_opt_config -area_per_period 20
 repair_routed_timing -setup_margin 0.15 -hold_margin 0.1 -all_gains -skip_antennas -repair_args -skip_pin_swap \
   -design_args {-slew_margin 25}
