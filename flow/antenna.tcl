@@ -10,7 +10,8 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 set db [ord::get_db]
 set block [ord::get_db_block]
-set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__o21ai_0] -left 1 -right 1
+source $build_dir/npc_padding.tcl
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 # ANTENNAS AFTER REPAIR
 # The routed repair leaves new antenna faults to this stage, so that they get diodes and no load gates.

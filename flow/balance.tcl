@@ -17,13 +17,17 @@ set_dont_use {
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 }
-set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__o21ai_0] -left 1 -right 1
+source $build_dir/npc_padding.tcl
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 # TARGETS
 # The SRAM clk0 pins and the fetch-buffer flops must lie within 0.3 ns of each other, and the port
 # registers within 0.5 ns of their mean arrival. Both are aimed at with a margin for the antenna diodes
 # and the later repair.
 set spread_target 0.20 ;# ns at ss, SRAM clk0 and fetch-buffer flops
+set late_window 0.25 ;# ns at ss, the spread that the last round leaves, with 0.05 ns for the delay model
+set spread_stop 0.27 ;# ns at ss, against the limit of 0.3 ns
+set port_stop 0.45 ;# ns at ss, against the limit of 0.5 ns
 set port_target 0.40 ;# ns at ss, from the mean arrival of the registers
 set tap_reach 250.0 ;# um from an element to the nearest pin of its new tap net
 set wire_delay 0.0004 ;# ns per um of new clock wire at ss, with the load it adds
@@ -31,7 +35,28 @@ set split_slew 0.40 ;# ns at ss, a clock buffer output with four loads or more g
 set resize_slew 0.30 ;# ns at ss, a smaller clock buffer gets the next size
 set leaf_slew 0.20 ;# ns at ss at a register's clock pin, against sign-off's 150 ps at tt (about 0.23 ns at ss)
 set delay_master sky130_fd_sc_hd__clkbuf_1
-set delay_step 0.25 ;# ns at ss for one delay cell in front of a clock buffer
+
+# DELAY CELL MODEL
+# A delay cell's own delay depends on what it drives: the 57 cells of the first balance run on this base
+# took 0.17 to 0.38 ns at ss (0.288 ns on r35), against the single 0.25 ns step of the earlier model.
+# The fit below holds them to about 0.05 ns. The cells of a chain drive each other, and the last one drives
+# the branch's own clock input.
+set delay_intrinsic 0.17 ;# ns at ss
+set delay_per_load 20.0 ;# ns per pF at ss
+set clock_input_load [dict create \
+  sky130_fd_sc_hd__clkbuf_1 0.0021 sky130_fd_sc_hd__clkbuf_2 0.0022 sky130_fd_sc_hd__clkbuf_4 0.0021 \
+  sky130_fd_sc_hd__clkbuf_8 0.0039 sky130_fd_sc_hd__clkbuf_16 0.0075 \
+  sky130_fd_sc_hd__sdlclkp_1 0.0035 sky130_fd_sc_hd__sdlclkp_2 0.0034 sky130_fd_sc_hd__sdlclkp_4 0.0040] ;# pF, ss Liberty
+
+proc chain_delay {inst count} {
+  if {$count == 0} {
+    return 0.0
+  }
+  set master [[$inst getMaster] getName]
+  set last_load [expr {[dict exists $::clock_input_load $master] ? [dict get $::clock_input_load $master] : 0.0040}]
+  set inner [expr {$::delay_intrinsic + $::delay_per_load * [dict get $::clock_input_load $::delay_master]}]
+  return [expr {($count - 1) * $inner + $::delay_intrinsic + $::delay_per_load * $last_load}]
+}
 set stronger [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
 
@@ -352,6 +377,13 @@ puts $out [join [lrange $::extremes 0 40] \n]
 # registers go toward the mean.
 # Three rounds, each on the arrivals extracted after the last.
 for {set round 1} {$round <= 3} {incr round} {
+  # A round runs only while the spread or the port skew is outside its limit less a margin for the later
+  # stages. One routed tree of this base met both (0.261 and 0.211 ns), and a first round took its spread
+  # to 0.417 ns.
+  if {$spread_high - $spread_low <= $spread_stop && $port_skew <= $port_stop} {
+    puts $out "round $round: not needed"
+    break
+  }
   set spread_arrivals {}
   foreach sink $sinks {
     if {[lindex $sink 0] in {sram fetch}} {
@@ -424,8 +456,11 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend moves [list $name [expr {$target - $middle}] [lindex $arrivals 0] [lindex $arrivals end]]
     }
   }
-  # The last rounds only delay early branches of the spread, since taps in the earlier rounds were off by
-  # up to 0.1 ns. No branch is delayed past the latest sink of the spread.
+  # The last round only delays early branches of the spread, since taps in the earlier rounds were off by
+  # up to 0.1 ns. Only a branch that starts more than late_window before the latest sink is delayed, to the
+  # middle of that window, and never past the latest sink. Delaying every branch outside the aim of
+  # 0.2 ns moved the bulk of the sinks by a step each and left new latest ones (0.358 and 0.381 ns in
+  # the first two balance runs on this base).
   if {$round >= 3} {
     dict for {name members} $leaf_members {
       set kinds [lmap member $members {lindex $member 0}]
@@ -434,9 +469,51 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       set high [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
       set low [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
-      set count [expr {int(floor(($spread_high + 0.02 - $high) / $delay_step))}]
-      if {$low < $spread_high - $spread_target + 0.02 && $count > 0} {
-        lappend moves [list $name [expr {$count * $delay_step}] $low $high]
+      if {$low >= $spread_high - $late_window} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set best_count 0
+      set best_error 1e9
+      for {set count 1} {$count <= 3} {incr count} {
+        set delay [chain_delay $inst $count]
+        set error [expr {abs($low + $delay - ($spread_high - $late_window / 2.0))}]
+        if {$high + $delay <= $spread_high && $error < $best_error} {
+          set best_count $count
+          set best_error $error
+        }
+      }
+      if {$best_count > 0} {
+        lappend moves [list $name [chain_delay $inst $best_count] $low $high]
+      }
+    }
+
+    # Moves of the earlier rounds change the load on the nets they leave, so a leaf of port registers can
+    # end early (0.509 ns before the mean in the first run with this round). Such a leaf takes delay
+    # cells toward the mean.
+    dict for {name members} $leaf_members {
+      set kinds [lmap member $members {lindex $member 0}]
+      if {"fetch" in $kinds || "sram" in $kinds} {
+        continue
+      }
+      set high [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+      set low [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+      if {$low >= $mean - $port_stop} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set best_count 0
+      set best_error 1e9
+      for {set count 1} {$count <= 3} {incr count} {
+        set delay [chain_delay $inst $count]
+        set error [expr {abs($low + $delay - ($mean - $port_target + 0.15))}]
+        if {$high + $delay <= $mean + $port_stop && $error < $best_error} {
+          set best_count $count
+          set best_error $error
+        }
+      }
+      if {$best_count > 0} {
+        lappend moves [list $name [chain_delay $inst $best_count] $low $high]
       }
     }
   }
@@ -516,7 +593,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set best_count 0
     set best_error [expr {abs($shift)}]
     for {set count 1} {$count <= 3} {incr count} {
-      set error [expr {abs($input_arrival + $count * $delay_step - $wanted)}]
+      set error [expr {abs($input_arrival + [chain_delay $inst $count] - $wanted)}]
       if {$error < $best_error} {
         set best_count $count
         set best_error $error
@@ -533,7 +610,7 @@ for {set round 1} {$round <= 3} {incr round} {
           continue
         }
         for {set count 0} {$count <= 2} {incr count} {
-          set error [expr {abs($arrival + $wire_delay * $distance + $count * $delay_step - $wanted)}]
+          set error [expr {abs($arrival + $wire_delay * $distance + [chain_delay $inst $count] - $wanted)}]
           if {$error < $best_error} {
             set best $tap
             set best_count $count

@@ -14,7 +14,8 @@ set_dont_use {
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 }
-set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__o21ai_0] -left 1 -right 1
+source $build_dir/npc_padding.tcl
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 # PORT BUFFERS
 # Repair took out the buffer that placement had put behind preset_n and left the port driving logic, and
@@ -204,6 +205,13 @@ global_connect
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# TEST-ENABLE AND RESET TREES
+# The tree builder moved clock gates by up to 650 um after placement had built and kept the test-enable
+# tree (r35), so these trees are built again here, where every load stands at its final place.
+source flow/signal_trees.tcl
 detailed_placement
 check_placement -verbose
 

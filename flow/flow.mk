@@ -25,15 +25,18 @@ SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl $(ALL_SDC) $(SRAM_LIB)
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl $(ALL_SDC) $(wildcard flow/scan_swap.tcl)
 TAPCELL_INPUTS := $(BUILD_DIR)/2_floorplan.odb flow/setup.tcl flow/tapcell.tcl
 PDN_INPUTS := $(BUILD_DIR)/3_tapcell.odb flow/setup.tcl flow/pdn.tcl
+NPC_PADDING := $(BUILD_DIR)/npc_padding.tcl
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/spares.tcl $(ALL_SDC) \
   $(wildcard flow/scan_stitch.tcl)
 SHIFT_INPUTS := $(BUILD_DIR)/4_place.odb flow/setup.tcl flow/check_shift.tcl $(ALL_SDC)
-CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl $(ALL_SDC)
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/signal_trees.tcl $(ALL_SDC) \
+  $(NPC_PADDING)
 ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl $(ALL_SDC) \
-  $(POST_DETAIL_ROUTE_TCL)
+  $(POST_DETAIL_ROUTE_TCL) $(NPC_PADDING)
 BALANCE_INPUTS := $(BUILD_DIR)/5_3_repaired.odb flow/setup.tcl flow/corners.tcl flow/balance.tcl $(ALL_SDC) \
-  $(POST_DETAIL_ROUTE_TCL)
-ANTENNA_INPUTS := $(BUILD_DIR)/5_4_balanced.odb flow/setup.tcl flow/corners.tcl flow/antenna.tcl $(ALL_SDC)
+  $(POST_DETAIL_ROUTE_TCL) $(NPC_PADDING)
+ANTENNA_INPUTS := $(BUILD_DIR)/5_4_balanced.odb flow/setup.tcl flow/corners.tcl flow/antenna.tcl $(ALL_SDC) \
+  $(NPC_PADDING)
 FINAL_INPUTS := $(BUILD_DIR)/5_route.odb flow/setup.tcl flow/corners.tcl flow/finish.tcl $(ALL_SDC)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/stream_gds.py
 HANDOFF_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/setup.tcl flow/views.tcl $(ALL_SDC)
@@ -73,6 +76,11 @@ ROUTE_CHECKS := placement routed route_violations
 BALANCE_CHECKS := placement routed route_violations
 ANTENNA_CHECKS := placement routed route_violations antennas
 FINAL_CHECKS := placement power_grid routed route_violations antennas
+
+# Cells kept apart for npc.2, from the cell library's layout.
+$(NPC_PADDING): flow/npc_padding.py
+	@mkdir -p $(dir $@)
+	$(KLAYOUT_PYTHON) flow/npc_padding.py gds=$(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds out=$@
 
 $(SRAM_LIB): $(STAMPS)/views.sha
 	$(call layout,flow/setup.tcl,$(LOGS)/0_views.log)

@@ -14,7 +14,8 @@ set_dont_use {
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
   sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 }
-set_placement_padding -masters [list $tie_master sky130_fd_sc_hd__o21ai_0] -left 1 -right 1
+source $build_dir/npc_padding.tcl
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 # LAYERS
 # Signals stay on met1 to met4 and clocks on met3 and met4. The capacity cuts keep room on met1 and met2
