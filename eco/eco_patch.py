@@ -904,7 +904,7 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--prefix', default='eco')
     parser.add_argument('--loop-end', help='report of the loop-end rule built ahead of the repairs')
-    parser.add_argument('--loop-end-form', default='cone', choices=['cone', 'split', 'frontier'],
+    parser.add_argument('--loop-end-form', default='cone', choices=['cone', 'split', 'frontier', 'root'],
                         help='form of the loop-end rule')
     arguments = parser.parse_args()
     random.seed(arguments.seed)

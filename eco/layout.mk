@@ -47,8 +47,10 @@ $(ECO_LAYOUT)/base_timing.txt: $(ECO_STAMPS)/base_timing.sha
 # takes the base's own loop-end net into the two-credit rule. ECO_RULE=cone builds the loop-end bit as a
 # fresh cone beside the issue decision (runs e04 to e06); ECO_RULE=split also splits the rule's credit and
 # error part by the reach and joins the loop-end bit last; ECO_RULE=frontier joins that rule at the
-# issue's fan-out.
-ECO_RULE ?= repair
+# issue's fan-out; ECO_RULE=root swaps the issue's root gate for its inverting twin and forms the rule in
+# one AND-OR-invert gate beside it.
+# The base's kept issue net is there for the root form, which is the revision's rule.
+ECO_RULE ?= root
 ECO_PATCH_OPTIONS := $(if $(filter-out repair,$(ECO_RULE)),--loop-end $(ECO_LAYOUT)/reports/loop_end.txt --loop-end-form $(ECO_RULE))
 ECO_PATCH_INPUTS = $(ECO_LAYOUT)/1_synth.v $(ECO_BASE)/6_final.v $(ECO_BASE)/5_route.def $(ECO_LAYOUT)/base_timing.txt \
   eco/eco_patch.py eco/loop_end.py

@@ -8,7 +8,7 @@ patience = 3
 layout = "build/eco/layout"
 base = "build/ifu"
 design_file = "eco/design.json"
-rule_except = "_28249_"
+rule_except = "u_issue_queue.credit_return_q*"
 
 [files]
 synth = "$layout/1_synth.v"
@@ -17,18 +17,17 @@ gds = "$layout/6_final.gds"
 
 # FROZEN
 # The clock tree, pins, outline, grid and the placement of every base cell stay. The ECO replaces the
-# three credit-count flops, whose reset values change, adds the credit return register on an existing
-# clock leaf, and removes the gate _28249_, whose place in the issue decision the two-credit rule takes.
-# Its output is constant: a packet cannot end at halfword 20 or 21 of a window block that is not filled,
-# because such a block's size and parallel bits read as zero. The other forms of the rule (ECO_RULE)
-# keep _28249_ and widen base gates in place under their own names, so they are judged with
-# rule_except set to the credit return register, which every form adds.
+# three credit-count flops, whose reset values change, and adds the credit return register, which takes
+# a spare flop of the base where one is within reach or else joins an existing clock leaf. The rule's form
+# replaces the gate that drives the base's kept issue net by its inverting twin. That gate's name is
+# found in the base's netlist at each run (eco/rule_gate.py) and given as rule_except, which otherwise
+# names the credit return register again.
 [frozen]
 start = "$base/5_route.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 layers = ["met5", "via4"]
-except = ["u_issue_queue.credit_q*", "u_issue_queue.credit_return_q*", "$rule_except"]
-reason = "the credit-count flops are replaced because their reset values change, the credit return register is new on an existing clock leaf, and _28249_, whose output is constant, is removed because the two-credit rule takes its place in the issue decision"
+except = ["u_issue_queue.credit_q*", "u_issue_queue.credit_return_q*", "spare_*", "$rule_except"]
+reason = "the credit-count flops are replaced because their reset values change, the credit return register is new and may take a spare flop, spare cells stand in the base to be taken by the ECO, and the two-credit rule replaces the gate that drives the issue net by its inverting twin"
 
 # ECO SIZE
 [[goal]]
