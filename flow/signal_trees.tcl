@@ -1,10 +1,7 @@
 # TEST-ENABLE AND RESET TREES
-# scan_mode and the reset nets behind the synchronizer bypasses are constants or untimed in most views, so
-# the repairs built them as chains of small buffers along their first loads (r35: a clock-gate enable at
-# 1.23 ns after the gates moved, and 25 stages from rst_n in shift). Once every load is at its final place,
-# each tree is taken down to its root and built again from a query of its loads: the loads are split by
-# position into groups, each group gets one buffer among its loads, and the buffers are grouped the same way
-# until one buffer is left next to the root.
+# scan_mode and the resets behind the synchronizer bypasses are constant or untimed in most views, so the
+# repairs left them as chains of small buffers along their first loads (r35). They are built again here
+# from their loads, once every load stands at its final place.
 set tree_pin_load 0.003 ;# pF for each load pin
 set tree_wire_load 0.00025 ;# pF per um of routed wire, about 1.3 times the half perimeter
 set tree_sizes {
@@ -164,6 +161,14 @@ proc rebuild_tree {root_net name} {
     incr level
     set next {}
     set groups [tree_groups $points $group_count $span]
+
+    # A level that joins nothing ends the tree: its points all hang on one buffer at the root.
+    if {[llength $groups] == [llength $points] && $level > 1} {
+      set groups [list $points]
+    }
+    if {$level > 12} {
+      error "signal trees: $name has no single root buffer after 12 levels"
+    }
     foreach group $groups {
       # The buffer goes to the load nearest the group's centre, since the centre itself can fall on a
       # macro between loads.
@@ -190,7 +195,7 @@ proc rebuild_tree {root_net name} {
       set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_tree_${level}_[incr count]]
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_tree_${level}_$count]
+      set net [odb::dbNet_create $block ${name}_tree_net_${level}_$count]
       [$buffer findITerm X] connect $net
       foreach point $group {
         [lindex $point 0] connect $net
