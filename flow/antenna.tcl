@@ -10,6 +10,12 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-$::env(MAX_ROUTING_LAYER)
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# CELLS FOR REPAIR
+set_dont_use {
+  sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl*
+  sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+}
 source $build_dir/npc_padding.tcl
 set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
@@ -158,10 +164,10 @@ puts "antenna: [expr {[llength $new_ties] / 2}] SRAM port-1 pins on new ties"
 # SLEWS AHEAD OF THE DIODES
 # 16 pins ended over the 0.75 ns limit at ss in r19, on long channel nets that the diodes load further and
 # on the test-enable tree, which the timer sees only with its constant lifted, and two tied-off SRAM
-# address pins in r20. The driver of each net whose worst pin is over 0.65 ns on the extracted wires
+# address pins in r20. The driver of each net whose worst pin is over the aim on the extracted wires
 # takes the next drive of its family, with every other cell locked, before the diodes go in. Clock nets
 # are left to the balance stage.
-set slew_aim 0.65 ;# ns at ss
+set slew_aim 0.55 ;# ns at ss, since eight lane nets under 0.65 ns here ended at 0.76 to 0.83 ns (w08)
 set ::clock_tree_built 1
 unset_case_analysis [get_ports scan_mode]
 extract_parasitics -ext_model_file [dict get $rc_rules $slow_corner]
@@ -276,6 +282,24 @@ set last_report $report_dir/route_drc_bridges.rpt
 for {set call 1} {$call <= 3 && [drc_count $last_report] > 0} {incr call} {
   set last_report $report_dir/route_drc_further_$call.rpt
   detailed_route -output_drc $last_report -verbose 1
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+check_placement -verbose
+
+# SETUP ON THE FINAL WIRES
+# The diodes cost the routed repair's last paths about 0.07 ns (r39: -0.001 ns after the balance stage,
+# -0.076 ns after this one), so the routed repair runs once more on the final wires. Antenna faults of
+# its own routes get diodes, as above.
+source $::env(POST_DETAIL_ROUTE_TCL)
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+set diodes_before [diode_count $block]
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin $antenna_margin
+if {[diode_count $block] > $diodes_before} {
+  detailed_route -output_drc $report_dir/route_drc_final.rpt -verbose 1
 }
 foreach net $kept_nets {
   $net setDoNotTouch 1
