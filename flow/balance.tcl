@@ -28,6 +28,7 @@ set spread_target 0.20 ;# ns at ss, SRAM clk0 and fetch-buffer flops
 set late_window 0.25 ;# ns at ss, the spread that the last round leaves, with 0.05 ns for the delay model
 set spread_stop 0.27 ;# ns at ss, against the limit of 0.3 ns
 set port_stop 0.45 ;# ns at ss, against the limit of 0.5 ns
+set early_leaf 0.30 ;# ns at ss before the mean, from which the last round delays a leaf of registers
 set port_target 0.40 ;# ns at ss, from the mean arrival of the registers
 set tap_reach 250.0 ;# um from an element to the nearest pin of its new tap net
 set wire_delay 0.0004 ;# ns per um of new clock wire at ss, with the load it adds
@@ -488,9 +489,11 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
 
-    # Moves of the earlier rounds change the load on the nets they leave, so a leaf of port registers can
-    # end early (0.509 ns before the mean in the first run with this round). Such a leaf takes delay
-    # cells toward the mean.
+    # Moves of the earlier rounds change the load on the nets they leave, so a leaf of registers can end
+    # early (0.509 ns before the mean in r39). An early leaf also captures the ports' input paths early:
+    # in w08 the issue queue's lane valid bits and the refill unit's line buffer, 0.4 ns before the mean,
+    # missed setup from rdr_packet_id by up to 0.029 ns. Every leaf more than early_leaf before the mean
+    # takes delay cells toward it.
     dict for {name members} $leaf_members {
       set kinds [lmap member $members {lindex $member 0}]
       if {"fetch" in $kinds || "sram" in $kinds} {
@@ -498,7 +501,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       set high [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
       set low [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
-      if {$low >= $mean - $port_stop} {
+      if {$low >= $mean - $early_leaf} {
         continue
       }
       set inst [$block findInst $name]
@@ -506,7 +509,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set best_error 1e9
       for {set count 1} {$count <= 3} {incr count} {
         set delay [chain_delay $inst $count]
-        set error [expr {abs($low + $delay - ($mean - $port_target + 0.15))}]
+        set error [expr {abs($low + $delay - ($mean - $early_leaf / 2.0))}]
         if {$high + $delay <= $mean + $port_stop && $error < $best_error} {
           set best_count $count
           set best_error $error
