@@ -17,7 +17,8 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-set_placement_padding -masters $tie_master -left 1 -right 1
+source $::env(ECO_BASE)/npc_padding.tcl
+set_placement_padding -masters $npc_padded_masters -left 1 -right 1
 
 # CELLS FOR REPAIR
 # As in the base's route.

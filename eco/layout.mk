@@ -93,7 +93,7 @@ eco-trial: $(ECO_LAYOUT)/1_synth.v
 # so their repair keeps a third of the slew limit in hand.
 ECO_SLEW_MARGIN := $(if $(filter repair,$(ECO_RULE)),20,35)
 ECO_ROUTE_INPUTS = $(ECO_LAYOUT)/edits.txt $(ECO_BASE)/5_route.odb $(ECO_BASE)/scan_chains.txt eco/eco.tcl \
-  flow/setup.tcl flow/corners.tcl $(ALL_SDC)
+  flow/setup.tcl flow/corners.tcl $(ALL_SDC) $(ECO_BASE)/npc_padding.tcl
 
 $(ECO_STAMPS)/route.sha: $(ECO_LAYOUT)/edits.txt FORCE
 	@{ echo "$(PNR_VERSION) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_THREADS) $(ECO_SLEW_MARGIN)"; sha256sum $(ECO_ROUTE_INPUTS); } > $@.new
