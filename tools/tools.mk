@@ -27,6 +27,8 @@ PNR_ALLOW := STA-9790,STA-1556,DRT-9890,LPN-0006
 export CTS_ARGS := -max_skew 0.15 -max_sink_slew 0.25
 # Repair on routed wires, sourced by flow/route.tcl after the detailed route.
 export POST_DETAIL_ROUTE_TCL := tools/route_repair.tcl
+# The last repair, after the antenna diodes, sourced by flow/antenna.tcl.
+export FINAL_REPAIR_TCL := tools/final_repair.tcl
 
 # $(call layout,script,log,checks) runs one layout stage. The checks are those of check_run by which the
 # stage passes (placement, power_grid, clocked, timed and so on), and none leaves the tool's own choice.
