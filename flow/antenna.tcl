@@ -290,9 +290,9 @@ check_placement -verbose
 
 # SETUP ON THE FINAL WIRES
 # The diodes cost the routed repair's last paths about 0.07 ns (r39: -0.001 ns after the balance stage,
-# -0.076 ns after this one), so the routed repair runs once more on the final wires. Antenna faults of
-# its own routes get diodes, as above.
-source $::env(POST_DETAIL_ROUTE_TCL)
+# -0.076 ns after this one), so the repair runs once more on the final wires, by the flow's own hook.
+# Antenna faults of its own routes get diodes, as above.
+source $::env(FINAL_REPAIR_TCL)
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }

@@ -36,7 +36,7 @@ ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/setup.tcl flow/corners.tcl flow/rout
 BALANCE_INPUTS := $(BUILD_DIR)/5_3_repaired.odb flow/setup.tcl flow/corners.tcl flow/balance.tcl $(ALL_SDC) \
   $(POST_DETAIL_ROUTE_TCL) $(NPC_PADDING)
 ANTENNA_INPUTS := $(BUILD_DIR)/5_4_balanced.odb flow/setup.tcl flow/corners.tcl flow/antenna.tcl $(ALL_SDC) \
-  $(POST_DETAIL_ROUTE_TCL) $(NPC_PADDING)
+  $(FINAL_REPAIR_TCL) $(NPC_PADDING)
 FINAL_INPUTS := $(BUILD_DIR)/5_route.odb flow/setup.tcl flow/corners.tcl flow/finish.tcl $(ALL_SDC)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/stream_gds.py
 HANDOFF_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/setup.tcl flow/views.tcl $(ALL_SDC)
