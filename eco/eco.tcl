@@ -180,6 +180,16 @@ puts "eco: [llength $idle] idle cells in the base"
 # EDITS
 global_route -start_incremental
 
+# The base keeps its port nets and its test-enable and reset trees, on which the edits replace and add
+# flops. Those nets are opened for the edits and kept again before the repair.
+set base_kept {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend base_kept [$net getName]
+    $net setDoNotTouch 0
+  }
+}
+
 set touched [dict create]
 set created {}
 set desired [dict create]
@@ -684,6 +694,12 @@ foreach entry $resized {
 }
 puts "eco: [llength $kept] base drivers of the rule's late inputs take a stronger drive in place"
 
+foreach name $base_kept {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
 set held {}
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch] && (![info exists ::eco_cell([$inst getId])] || $inst in $rule_cells)} {
