@@ -25,11 +25,9 @@ signoff-base: gds views picture
 	set -o pipefail; signoff run signoff/ifu.toml -D layout=$(BUILD_DIR) 2>&1 | tee $(SIGNOFF_LOG)
 	@tail -n 1 $(SIGNOFF_LOG) | grep -q '^SIGNOFF PASS '
 
-# The gate that the rule replaces is named from the base's netlist.
 signoff-eco:
 	$(MAKE) --no-print-directory eco-views ECO_BASE=$(BUILD_DIR)
-	set -o pipefail; rule_gate=$$(python3 eco/rule_gate.py $(BUILD_DIR)/6_final.v) && \
-	signoff run signoff/ifu_eco.toml -D base=$(BUILD_DIR) -D layout=$(ECO_LAYOUT) -D rule_except=$$rule_gate \
+	set -o pipefail; signoff run signoff/ifu_eco.toml -D base=$(BUILD_DIR) -D layout=$(ECO_LAYOUT) \
 	  --out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(SIGNOFF_ECO_LOG)
 	@tail -n 1 $(SIGNOFF_ECO_LOG) | grep -q '^SIGNOFF PASS '
 

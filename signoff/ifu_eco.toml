@@ -8,7 +8,6 @@ patience = 3
 layout = "build/eco/layout"
 base = "build/ifu"
 design_file = "eco/design.json"
-rule_except = "u_issue_queue.credit_return_q*"
 
 [files]
 synth = "$layout/1_synth.v"
@@ -18,16 +17,14 @@ gds = "$layout/6_final.gds"
 # FROZEN
 # The clock tree, pins, outline, grid and the placement of every base cell stay. The ECO replaces the
 # three credit-count flops, whose reset values change, and adds the credit return register, which takes
-# a spare flop of the base where one is within reach or else joins an existing clock leaf. The rule's form
-# replaces the gate that drives the base's kept issue net by its inverting twin. That gate's name is
-# found in the base's netlist at each run (eco/rule_gate.py) and given as rule_except, which otherwise
-# names the credit return register again.
+# a spare flop of the base where one is within reach. The rule's form swaps the gate that drives the
+# issue net for its inverting twin in place, which changes neither its place nor its name.
 [frozen]
 start = "$base/5_route.def"
 keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
 layers = ["met5", "via4"]
-except = ["u_issue_queue.credit_q*", "u_issue_queue.credit_return_q*", "spare_*", "$rule_except"]
-reason = "the credit-count flops are replaced because their reset values change, the credit return register is new and may take a spare flop, spare cells stand in the base to be taken by the ECO, and the two-credit rule replaces the gate that drives the issue net by its inverting twin"
+except = ["u_issue_queue.credit_q*", "u_issue_queue.credit_return_q*", "spare_*"]
+reason = "the credit-count flops are replaced because their reset values change, the credit return register is new and takes a spare flop, and spare cells stand in the base to be taken by the ECO"
 
 # ECO SIZE
 [[goal]]
