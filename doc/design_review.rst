@@ -879,3 +879,143 @@ the change. Rows P1 to P5 are that review.
      - None on main, where none of them is in the flow; the run record
        describes them.
      - Run record r31 to r35.
+
+Closure of the base in which the issue selects last
+---------------------------------------------------
+
+The whole sign-off of that base (w07) failed on four classes, and its ECO
+(e14) built the rule in three gates. Rows Q1 to Q7 are the closure pass.
+The change was then read by a reviewer who had only the requirements, the
+specification and the change, which gave rows R1 to R8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Q1
+     - serious
+     - 17 slews up to 1.231 ns at the clock gates' SCE pins and one buffer
+       of the test-enable tree (w07). The tree builder moved four queue
+       gates by up to 660 um after placement had fixed that tree.
+     - The test-enable tree is built again at the end of the clock-tree
+       stage from a query of its loads, grouped by position, each buffer
+       among its loads, and kept.
+     - Sign-off's slew check in both modes at every corner (w09 to w11).
+   * - Q2
+     - serious
+     - Recovery in shift -0.113 ns (w07): ``rst_n`` reached the queue's
+       lane registers through 25 repair buffers.
+     - The trees of ``rst_n`` and ``preset_n`` are built the same way from
+       their bypass multiplexers, which are sized and kept, with the
+       ``axi_rready`` branch on the root. Shift recovery at ss went from
+       -0.198 to +4.977 ns on the flow's extraction, func removal at ff
+       from +0.103 to +0.265 ns.
+     - Sign-off's recovery and removal checks (w09 to w11); run record r36
+       to r47.
+   * - Q3
+     - serious
+     - Two npc.2 markers, each an ``and2_0`` that the clock-tree stage's
+       legalization abutted to a ``buf_1``.
+     - The cells to pad are found from the library's GDS: 70 abutting
+       pairs fail, covered by ``and2_0`` and ``conb_1``, which the stages
+       from the clock tree on pad by one site.
+     - Sign-off's DRC (w08 to w11).
+   * - Q4
+     - serious
+     - Setup -0.145 ns on 31 ends from ``rdr_packet_id`` (w07). The paths
+       are long by logic (38 cells, 5.13 ns, 0.03 ns of wire), not by the
+       packing, and the routed repair stopped by its price.
+     - A higher price of period in the routed repair, the repair once more
+       after the diodes with pin swaps allowed and a share kept for the
+       fill, a lower slew aim before the diodes, and early leaves of
+       registers delayed in the balance's last round. w08: -0.029 ns on 10
+       ends, w09: -0.049 ns on 13, w10: -0.002 ns on one.
+     - Sign-off's setup check (w11).
+   * - Q5
+     - minor
+     - The balance took 0.25 ns per delay cell, where the cells of r37 took
+       0.17 to 0.38 ns, and its last round delayed every branch outside the
+       aim, which left 0.358 and 0.381 ns (r37, r38).
+     - A load-dependent delay model, and a last round that only moves
+       branches outside a 0.25 ns window and never past the latest sink
+       (0.256 ns on the balance's own extraction). On sign-off's extraction
+       the margin is -0.043 ns at ss, +0.072 ns at tt and +0.150 ns at ff.
+       The ss figure stays open (``signoff/pending``): the balance reads the
+       layout tool's extraction, and two forms on sign-off's reached 0.331
+       and 0.317 ns (r48, r49).
+     - Clock report at ss, tt and ff (w11); run record.
+   * - Q6
+     - minor
+     - The antenna stage's fix for a port-1 pin on its own tie was on a
+       branch only.
+     - The release's balanced database has no such pin (52 of 80 on
+       placement's ties, none alone under another name), so the release is
+       not affected. The fix is in this base's flow.
+     - Query of the release's database, run record.
+   * - Q7
+     - serious
+     - The ECO's rule took three gates (1.44 ns) after the root, and the
+       frozen exceptions named the release's cells (e14).
+     - ``ECO_RULE=root``: the root takes its inverting twin and one
+       ``a31oi_4`` forms the issue. The frozen exceptions are the credit
+       flops, the credit return register and the base's spare cells. The
+       root's swap in place is no frozen change (e17).
+     - e15 (rule path +1.136 ns), e17, e18 with its whole sign-off.
+   * - R1
+     - serious
+     - The tree builder's last level could repeat forever: two buffers more
+       than 1,600 um apart make two single groups at every further level.
+     - A level that joins nothing hangs its points on one buffer at the
+       root, and the builder stops with an error after 12 levels.
+     - r43 onward, whose trees end in five levels.
+   * - R2
+     - serious
+     - The balance ended with the port skew at 0.509 ns (r39), over its own
+       target, because the last round moved no port branch.
+     - The last round also delays leaves of registers left early, from
+       0.3 ns before the mean.
+     - r40 onward (0.351 to 0.362 ns); sign-off's port skew (w11).
+   * - R3
+     - minor
+     - Q4 was not shown closed on r39: the flow's final setup read
+       -0.076 ns.
+     - The further fixes of Q4, judged by sign-off.
+     - w09 to w11.
+   * - R4
+     - minor
+     - Five test-enable buffers each drove one other tree buffer a few um
+       away, and the rst_n bypass reached its tree over a detour.
+     - None in the released scripts: the form that passes single points up
+       a level ran on another route (r41) that missed setup by 0.24 ns.
+       Listed.
+     - Tree listing of the clock-tree stage.
+   * - R5
+     - minor
+     - The model charged the inner cells of a delay chain 0.21 ns where the
+       ss Liberty gives 0.15 ns, so chains of two or three land early.
+     - None in the released scripts, for the same reason as R4. The last
+       round checks the chain against the latest sink, so an early landing
+       only leaves some spread.
+     - Balance report (r44: 0.256 ns after round 3).
+   * - R6
+     - minor
+     - The ECO stage padded only the tie cell, so a new ``o21ai_0`` could
+       abut an ``and2_0``.
+     - The ECO stage reads the base's padding list.
+     - ECO sign-off's DRC (e18).
+   * - R7
+     - minor
+     - The layout notes still gave the balance's 0.25 ns step, the old test
+       enable and the ECO's old default form.
+     - The layout notes and the ECO notes were brought up to date.
+     - Reading of the notes.
+   * - R8
+     - minor
+     - The tree script began with a summary of its steps.
+     - Cut to a section label and the hazard.
+     - None (style).

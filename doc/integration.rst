@@ -145,7 +145,7 @@ macros' met4 rings connect up to met5 straps over the whole block, which are
 its supply pins and join the chip's met5 power.
 
 ======= ====== ============== ========= ============================
-net     layer  width          pitch     straps (run w06)
+net     layer  width          pitch     straps (run w11)
 ======= ====== ============== ========= ============================
 vccd1   met5   1.6 um         27.2 um   39
 vssd1   met5   1.6 um         27.2 um   39
@@ -160,8 +160,10 @@ The specification holds the static drop on each rail within 3% of the
 of the chip's grid and of the block's own grid add, so the 3% is shared
 between the two levels.
 
-Sign-off run w06 gave a worst drop of 0.605 mV (0.034%) on ``vccd1`` and
-0.636 mV (0.035%) on ``vssd1`` at 92.6 mW (w04 gave the same drops at 92.4 mW), with each net fed as an ideal supply over its met5 pin shapes, which
+Sign-off run w11 (release 1.3) gave a worst drop of 0.605 mV (0.034%) on
+``vccd1`` and 0.636 mV (0.035%) on ``vssd1`` at 94.0 mW (w06 of release 1.2
+gave the same drops at 92.6 mW), with each net fed as an ideal supply over
+its met5 pin shapes, which
 are the straps over their whole length. Both figures are estimates, because
 the SRAM power rests on their typical-only view and 4 mW for each macro. The
 block's grid thus takes 0.035 of the 3 points, about 1% of the budget, and
@@ -171,13 +173,13 @@ For that figure to hold, the chip must provide:
 
 * A connection to every met5 strap of both nets. A strap left unconnected
   still reaches the others through the met4 straps and macro rings, but its
-  cells then draw through the block grid and the drop is larger than w06's.
+  cells then draw through the block grid and the drop is larger than w11's.
 * The supply along each strap's length. The kit has no metal above met5, so
   the chip can only meet the straps at their ends on the east and west edges,
   where each must continue into the chip's met5 or met4 ring. Fed from both
   ends only, a strap adds its own drop, about 8 mV (0.44%) at its middle by
   hand estimate: 47.9 ohms over its length (0.0285 ohm per square) and
-  1.3 mA per strap (51 mA over 39 straps), with uniform load, gives I R / 8. This is not in w06's
+  1.3 mA per strap (52 mA over 39 straps), with uniform load, gives I R / 8. This is not in w11's
   figure, and no run has fed the straps at their ends only. Counted against
   the chip, it leaves about 2.5% for the chip's grid from its supply to the
   strap ends.
@@ -225,14 +227,14 @@ Clock latency
 -------------
 
 The chip's clock tree must allow for the block's insertion delay. The
-arrivals at the registers and SRAM clock pins of the base (run w06, on
+arrivals at the registers and SRAM clock pins of the base (run w11, on
 sign-off's parasitics, SRAMs on their typical view):
 
 ====== ============== =============== ===============
 clock  ss_100C_1v60   tt_025C_1v80    ff_n40C_1v95
 ====== ============== =============== ===============
-clk    3.40 to 4.34   1.86 to 2.41    1.23 to 1.58
-pclk   0.63 to 0.71   0.36 to 0.40    0.25 to 0.28
+clk    3.69 to 4.73   2.03 to 2.60    1.33 to 1.70
+pclk   0.68 to 0.77   0.38 to 0.44    0.26 to 0.30
 ====== ============== =============== ===============
 
 The port budgets are counted from the mean arrival at the registers, as the
@@ -260,17 +262,16 @@ timing model at each corner and the SDC of each mode (``func``, ``shift``).
 Every view that carries SRAM timing or power rests on the SRAMs' typical
 view and is an estimate.
 
-The base is signed off (run w06) and the ECO revision is not (release 1.2).
-A base that holds the aligner's loop-end term early for the revision's rule
-(run r26) changed nothing at the ports or in the pin plan, but its die grew
-to 2.9892e6 um2 and it missed its own sign-off, so it was not released and
-the views above are still those of r23. A later base in which the issue
-selects last kept the released die, pins and macro places (runs p14 and
-r30) but kept three shorts after routing, so it was not released either.
-Its routed form without violations (r35, the same die, pins, macro places
-and grid, with a new netlist) missed its own sign-off (w07), so the views
-are still those of r23.
-Not checked for integration:
-the chip-level drop with the met5 straps fed at their ends, flat timing of
-the block inside the chip, and the ECO revision's setup at ss, which misses
-by 4.4 ns in the aligner's issue decision (run e08).
+Release 1.3 hands over a new base, in which the aligner's issue is one net
+formed last (run r47), and the ECO revision on it (run e18). The die, pins,
+macro places and grid are those of release 1.2, so the block's footprint,
+pin plan and supply straps are unchanged. The netlist, the timing views
+and the SPEF are new. Both revisions pass every check of the sign-off
+command in w11 and e18 but the record of figures, since brought up to date,
+and the ECO revision's setup closes at ss (+0.008 ns). The base's SRAM clock
+pins spread by 0.343 ns against the fetch-buffer flops at ss, over the
+project's 0.3 ns, with the half-cycle paths met; that item is open. The
+views of release 1.2 (r23 and e08) stay as described in the release notes.
+
+Not checked for integration: the chip-level drop with the met5 straps fed at
+their ends, and flat timing of the block inside the chip.

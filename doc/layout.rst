@@ -76,17 +76,23 @@ the routed database after the routed repair, on arrivals extracted at ss:
   gate, so that gated flops stay behind their gate), with up to three
   ``clkbuf_1`` delay cells behind the new tap. The choice is the one whose
   predicted arrival (the tap's extracted arrival, 0.4 ps per um of new wire,
-  about 0.25 ns a delay cell) comes nearest the aim, within 250 um, each tap
-  net taking one new branch a round.
+  and a delay cell's model) comes nearest the aim, within 250 um, each tap
+  net taking one new branch a round. A delay cell takes 0.17 ns at ss plus
+  20 ns per pF of the clock input that it drives, and a cell ahead of another
+  delay cell 0.21 ns: the cells of one run took 0.17 to 0.38 ns by their
+  loads (r37).
 * Round 1 evens out the leaves behind each fetch-buffer gate, by delay cells
   alone, up to the latest leaf of that gate. Round 2 moves the fetch-buffer
   gates, the SRAM buffers and the ungated leaves that hold fetch-buffer
   flops to the median of the SRAM pins and fetch-buffer flops, and moves
   any other branch whose registers lie over 0.4 ns from the mean arrival of
-  all registers. Round 3 only delays the early branches of the spread, never
-  past its latest sink, since taps were off by up to 0.1 ns. Each round is
-  legalized with every other cell locked, routed incrementally and
-  extracted again.
+  all registers. Round 3 delays only the branches of the spread that start
+  more than 0.25 ns before its latest sink, to the middle of that window and
+  never past the latest sink, since taps were off by up to 0.1 ns, and every
+  leaf of registers more than 0.3 ns before the mean, which would capture the
+  ports' input paths early (w08). A round starts only while the spread is
+  over 0.27 ns or the port skew over 0.45 ns. Each round is legalized with
+  every other cell locked, routed incrementally and extracted again.
 * The routed repair then runs again, because the SRAM clocks moved by up to
   0.4 ns against their address and read paths.
 * ``build/ifu/reports/balance.txt`` lists every change with the spread and
@@ -160,20 +166,43 @@ it. The flow also cures the causes before routing:
   test-enable tree, which are otherwise ``dont_touch``, are opened for it.
   No gate with an open output is added as antenna load.
 * Ahead of the last diodes, the driver of each net whose worst pin is over
-  0.65 ns of slew at ss on the extracted wires takes the next drive of its
+  0.55 ns of slew at ss on the extracted wires takes the next drive of its
   family, with the test enable's constant lifted so that its tree is seen.
+* After the diodes the routed repair runs once more
+  (``tools/final_repair.tcl``), with pin swaps allowed and 0.3% of the
+  period kept in hand for the fill, and its own routes get diodes. The
+  diodes had cost the last paths 0.07 ns (r39), and the final extraction
+  reads them another 0.037 ns later (r45).
+* The stages from the clock tree on give ``and2_0`` and ``conb_1`` a free
+  site on either side. ``flow/npc_padding.py`` finds them from the cell
+  library's GDS: it abuts every pair of cells with npc shapes in both mirror
+  states, checks npc.2 (0.27 um) across the shared edge, and writes the
+  fewest cells that cover the 70 failing pairs. An ``and2_0`` beside a
+  ``buf_1`` broke the rule twice in w07.
 
 Test enables and reset
 ----------------------
 
 ``scan_mode`` is constant in both modes, so the timer gives its net no slew
 and repair leaves it alone. Placement lifts the constant while the design
-rules are repaired, so the net gets a tree of seven buffers along the
-channel, and then keeps that tree ``dont_touch``, since the routed repair
-otherwise takes the buffers out again (r14). ``axi_rready`` is the ``clk``
-side's reset, which scan mode takes straight from ``rst_n`` past the
-synchronizer, so its port buffer gets its own branch from the root of the
-reset tree, next to the pin.
+rules are repaired, so the net gets a first tree, and keeps it
+``dont_touch``, since the routed repair otherwise takes the buffers out
+again (r14). ``axi_rready`` is the ``clk`` side's reset, which scan mode
+takes straight from ``rst_n`` past the synchronizer, so its port buffer gets
+its own branch from the root of the reset tree, next to the pin.
+
+The tree builder then moves the clock gates towards their registers, by up
+to 660 um in r35, so the test-enable tree is built again at the end of the
+clock-tree stage (``flow/signal_trees.tcl``), together with the trees of
+``rst_n`` and ``preset_n`` behind their bypass multiplexers, which the
+repairs had left as chains of small buffers (25 stages from ``rst_n`` in
+r35). Each tree is taken down to its root and its loads are grouped by
+position: at most 16 loads within 150 um, then 8 within 400 um, 6 within
+800 um and 4 within 1,600 um, until one buffer is left. Each buffer stands on
+the member nearest its group's centre and is sized from the pins and the
+half perimeter. The last buffer stands at the root. The ``axi_rready``
+branch stays on the root, the bypass multiplexers are sized to ``mux2_8``,
+and every buffer and net of the trees is kept.
 
 Final stage
 -----------
@@ -217,31 +246,33 @@ crossing.
 Results
 -------
 
-The frozen RTL routes with these scripts as run r23, and its whole sign-off
-is run w06, which gives ``SIGNOFF PASS``. The figures are sign-off's, on the
-extracted layout, at the slow and fast corners:
+The RTL of release 1.3 routes with these scripts as run r47, and its whole
+sign-off is run w11, which passes every check of the sign-off command but
+the record of figures, since brought up to date. The figures are
+sign-off's, on the extracted layout, at the slow and fast corners:
 
 ================================ ==================== ====================
 figure                           ss_100C_1v60         ff_n40C_1v95
 ================================ ==================== ====================
-setup WNS, func                  +0.113 ns            met
-hold WNS                         met                  +0.063 ns
-``clk`` arrival at the sinks     3.396 to 4.339 ns    1.227 to 1.581 ns
-``pclk`` arrival at the sinks    0.633 to 0.707 ns    0.248 to 0.277 ns
-SRAM to fetch-buffer spread      0.293 ns             0.142 ns
-port skew at the port registers  0.376 ns             0.145 ns
+setup WNS, func                  +0.009 ns            met
+hold WNS                         met                  +0.085 ns
+``clk`` arrival at the sinks     3.686 to 4.726 ns    1.331 to 1.696 ns
+``pclk`` arrival at the sinks    0.675 to 0.765 ns    0.261 to 0.298 ns
+SRAM to fetch-buffer spread      0.343 ns (open)      0.150 ns
+port skew at the port registers  0.346 ns             met
 ================================ ==================== ====================
 
-* The spread is 0.218 ns at tt. At ss it keeps 7 ps of margin, set by two
-  gated fetch-buffer leaves, since the delay cells of the balance stage come
-  in steps of about 0.25 ns.
-* The clock slew at tt is 133.8 ps at worst, against 150 ps.
+* The spread is 0.228 ns at tt. At ss it misses the 0.3 ns limit by
+  0.043 ns, because the balance stage reads the layout tool's own
+  extraction, on which the same tree spreads by 0.256 ns (run record r36 to
+  r49). The half-cycle paths meet setup and hold.
+* The clock slew at tt is 118.7 ps at worst, against 150 ps.
 * The router leaves 0 violations. Sign-off's antenna check finds no net, and
   no pin is over the 0.75 ns slew limit.
-* DRC, LVS, equivalence, gate-level simulation, power (92.6 mW) and IR drop
+* DRC, LVS, equivalence, gate-level simulation, power (94.0 mW) and IR drop
   (0.035%) pass; the last two are estimates.
-* From synthesis to the GDS the flow takes about 8 minutes on 8 threads, and
-  a whole sign-off run about 20 minutes.
+* From synthesis to the GDS the flow takes about 10 minutes on 8 threads,
+  and a whole sign-off run about 20 minutes.
 
 Not checked
 -----------
@@ -312,15 +343,21 @@ The clock tree, macros, pins, outline and power grid are left as they are,
 and ``signoff/ifu_eco.toml`` checks them against the base's routed DEF. Run
 e01 in ``runs/`` is the first use, on r09.
 
-By default step 2 takes the base's own loop-end net into the two-credit
-rule. ``ECO_RULE`` selects another form of the rule, built by
-``eco/loop_end.py`` ahead of the repairs and checked on a second set of
+By default (``ECO_RULE=root``) the rule is formed at the issue's root:
+the gate that drives the base's kept issue net takes its inverting twin, and
+one ``a31oi`` beside it forms the issue from that, the loop-end term's
+inputs and the credit comparison. ``ECO_RULE`` selects another form, built
+by ``eco/loop_end.py`` ahead of the repairs and checked on a second set of
 shaped patterns as well:
 
 ======================= ====================================================
 ``ECO_RULE``            form (runs)
 ======================= ====================================================
-``repair``              the repair's own choice, the release (e03, e08)
+``root``                one AND-OR-invert gate at the issue's root, the
+                        default on a base that keeps the issue net (e15 to
+                        e17)
+``repair``              the repair's own choice, the release (e03, e08) and
+                        e14
 ``cone``                a fresh loop-end cone, entered behind the partial
                         issue (e04 to e06)
 ``split``               the credit and error part split by the reach, the
@@ -339,9 +376,12 @@ input and are sized for their loads, far copies and long wires get buffers
 of the patch's own, widened gates keep their names and places, and step 5
 holds the rule's cells and nets, gives a late base driver of a rule input a
 stronger drive in place where it fits, and keeps a third of the slew limit
-in hand on the other touched nets. ``signoff/ifu_eco.toml`` is run on these
-forms with ``-D rule_except=u_issue_queue.credit_return_q*``, since they
-keep ``_28249_``.
+in hand on the other touched nets. The ECO stage opens the base's kept nets
+for its edits, because it replaces flops on the reset tree, and keeps them
+again before its repair. The frozen check of ``signoff/ifu_eco.toml``
+excepts the credit flops, the credit return register and the base's spare
+cells, one of which that register takes. The root form swaps its gate in
+place, which the check does not count as a change.
 
 ``make eco-trial`` runs steps 1 to 3 of the split form on the base's
 placed database (``4_place.odb``, the placement's wire estimate and ideal

@@ -46,6 +46,9 @@ wires, ideal clocks (not adopted)
 r35, issue selecting last, base of w07, at ss   +0.859 ns
 (not adopted)
 e14, ECO revision on r35, at ss                 +0.275 ns
+r47, issue selecting last, base of w11 and      +0.935 ns
+release 1.3, at ss
+e18, ECO revision on r47 (root form), at ss     +0.936 ns
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
@@ -108,7 +111,15 @@ extraction at ss the issue's root is needed by 13.61 ns, 1.93 ns later than
 e13's join, and the loop reads +0.859 ns. The ECO revision on it keeps its
 loop at +0.275 ns but misses by 0.328 ns behind the issue (e14), and the base
 itself failed its sign-off on setup, shift recovery and slews (w07). Main
-therefore stays on release 1.2 (run record r31 to r35).
+therefore stayed on release 1.2 (run record r31 to r35).
+
+The closure of that base (runs r36 to r47) kept its placement and RTL and
+fixed the sign-off's misses in the layout. The ECO's rule now stands in one
+``a31oi_4`` beside the issue's root, whose driver takes its inverting twin,
+so the rule costs one gate of 0.41 ns where e14's three took 1.44 ns. The
+base of w11 reads +0.935 ns on the loop and the ECO revision on it (e18)
++0.936 ns, and its setup closes at ss. This base is release 1.3 (run record
+r36 to r49).
 
 The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
 select, the instruction walk and the issue decision into ``u_aligner.block_q``

@@ -74,3 +74,26 @@ fourth balance round by earlier taps,r34,final,-0.236,-6.581,0.090,19178,0,43691
 three balance rounds,r35,final,-0.235,-6.743,0.088,19178,0,436914,65%
 whole sign-off of r35 (SIGNOFF FAIL: drc slack electrical record),w07,signoff,-0.145,n/a,0.083,n/a,2,n/a,65%
 ECO revision on r35 (SIGNOFF FAIL),e14,signoff,-0.328,n/a,n/a,n/a,n/a,n/a,65%
+padding list at placement as well and the first rebuilt trees (clock tree built anew),r36,final,-0.453,-51.763,0.097,21645,0,436914,n/a
+r35's placement with the trees rebuilt by levels and one delay step of 0.29 ns (spread 0.358),r37,final,-0.100,-0.706,0.097,19315,0,436914,n/a
+load-dependent delay model with the old last round (spread 0.381; stopped after the balance),r38,balance,n/a,n/a,n/a,19315,0,436914,n/a
+last round within a 0.25 ns window and the last tree buffer at the root (port skew 0.509),r39,final,-0.076,-0.558,0.085,19104,0,436914,n/a
+early port-register leaves delayed in the last round,r40,final,-0.070,-0.783,0.087,19104,0,436914,n/a
+whole sign-off of r40 (SIGNOFF FAIL: tree nets named as their buffers; slews; setup; record),w08,signoff,-0.029,n/a,n/a,n/a,0,n/a,n/a
+single points passed up a level and 0.15 ns inner delay cells (another route),r41,final,-0.240,-8.398,0.085,19338,0,436914,n/a
+as r41 with a driver at the root and the antenna stage's last repair (spread 0.304),r42,final,-0.370,-23.298,0.082,n/a,0,436914,n/a
+r40 with the tree nets named apart and the antenna stage's last repair,r43,final,-0.084,-1.128,0.088,19104,0,436914,n/a
+early leaves of registers delayed from 0.3 ns before the mean,r44,final,-0.019,-0.033,0.085,19104,0,436914,n/a
+whole sign-off of r44 (SIGNOFF FAIL: slack record),w09,signoff,-0.049,n/a,n/a,n/a,0,n/a,n/a
+next drive on the cells of the last paths (taken out),r44b,final,-0.070,-0.621,0.085,19104,0,436914,n/a
+last repair with pin swaps,r45,final,0.033,0.000,0.085,19104,0,436914,n/a
+whole sign-off of r45 (SIGNOFF FAIL: slack by 2 ps on one end; record),w10,signoff,-0.002,n/a,n/a,n/a,0,n/a,n/a
+early leaves from 0.25 ns (no further leaf moved; r45 again),r46,final,0.033,0.000,0.085,19104,0,436914,n/a
+root form of the ECO rule on r35 (sign-off slack and electrical only),e15,signoff (slack),-0.145,n/a,n/a,n/a,n/a,n/a,n/a
+root form on r44 (built),e16,final,n/a,n/a,n/a,n/a,0,n/a,n/a
+root form on r45 (sign-off frozen slack electrical: frozen exception unmatched),e17,signoff (slack),-0.002,n/a,n/a,n/a,0,n/a,n/a
+last repair keeping 0.3% of the period for the fill (base of release 1.3),r47,final,0.044,0.000,0.086,19104,0,436914,65%
+whole sign-off of r47 (SIGNOFF FAIL: record only; clock report fails at ss),w11,signoff,0.009,n/a,0.085,n/a,0,n/a,65%
+root form of the ECO rule on r47 (SIGNOFF FAIL: pending row to remove and record only),e18,signoff,0.008,n/a,0.085,n/a,0,n/a,65%
+balance on sign-off's extraction in three rounds (spread 0.331; stopped after the balance),r48,balance,n/a,n/a,n/a,19104,0,436914,n/a
+balance on sign-off's extraction in four rounds (spread 0.317; stopped after the balance),r49,balance,n/a,n/a,n/a,19104,0,436914,n/a
