@@ -25,7 +25,7 @@ Release 1.3
   issue's root (``ECO_RULE=root``). Setup closes at ss (+0.008 ns), with 14
   cells added and none moved. Its pending setup row is removed, and the
   record brought up to date.
-* CLEAN_RUN_RELEASE
+* No clean ``make signoff`` of this release is recorded yet.
 * The hand-off views of release 1.2 (r23 and e08) stay as listed below.
 
 Release 1.2
