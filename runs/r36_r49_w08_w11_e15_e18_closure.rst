@@ -228,7 +228,20 @@ buffers), none moved. Setup at ss is +0.008 ns and every check passes but
 two. The slack check fails only because the pending row of the ECO's setup
 now fails nothing and must be removed, and the record named the release's
 figures. Both are mended in the repository. On e18's extraction the
-aligner's loop reads +0.936 ns (``make loop-slack``).
+aligner's loop reads +0.936 ns (``make loop-slack``), and the worst path
+through the rule (a session on sign-off's parasitics at ss) is:
+
+========================================== =========
+stage of e18's worst path through the rule at (ns)
+========================================== =========
+clock at ``u_fetch_ctrl.current_q[1]``     4.474
+loop to the error term (``_31485_``)       11.890
+``a31oi_4`` (0.513 ns)                     12.403
+issue's fan-out tree (six cells)           14.094
+``a22o_1`` into ``target_base_q[8]``       14.540
+required                                   15.365
+slack                                      +0.825
+========================================== =========
 
 Whole sign-offs
 ---------------
