@@ -946,8 +946,8 @@ specification and the change, which gave rows R1 to R8.
        (0.256 ns on the balance's own extraction). On sign-off's extraction
        the margin is -0.043 ns at ss, +0.072 ns at tt and +0.150 ns at ff.
        The ss figure stays open (``signoff/pending``): the balance reads the
-       layout tool's extraction, and two forms on sign-off's reached 0.331
-       and 0.317 ns (r48, r49).
+       layout tool's extraction, and three forms on sign-off's reached
+       0.331, 0.317 and 0.315 ns (r48 to r50).
      - Clock report at ss, tt and ff (w11); run record.
    * - Q6
      - minor

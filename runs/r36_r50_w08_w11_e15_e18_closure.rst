@@ -1,4 +1,4 @@
-r36 to r49, w08 to w11 and e15 to e18: closure of the base in which the issue selects last
+r36 to r50, w08 to w11 and e15 to e18: closure of the base in which the issue selects last
 ===========================================================================================
 
 The routed base of the last round (r35) missed its whole sign-off (w07) on
@@ -7,7 +7,7 @@ mode, two npc.2 spacings and setup from ``rdr_packet_id``. This round
 restarted from that base's placement (``4_place.odb`` of r35, unchanged)
 and fixed each class at its cause, with the die, macros, pins, grid and the
 east-end cap kept. It also built the ECO's two-credit rule as one gate at
-the issue's root. Runs r36 to r49 are layouts, w08 to w11 whole sign-offs,
+the issue's root. Runs r36 to r50 are layouts, w08 to w11 whole sign-offs,
 e15 to e18 ECO layouts. r47 is the base of release 1.3.
 
 Test enable at the clock gates (Q1)
@@ -291,11 +291,16 @@ kept out of the release) were tried on the same routed database:
   round 3. The first round's delays leave one ``g_block[5]`` leaf 0.2 ns
   after the others, and later rounds only delay, up to that leaf.
 * r49, a fourth round of the last round's rule: 0.317 ns.
+* r50, rounds 2 to 4 without the first round's taps: 0.493 ns after round 2
+  and 0.315 ns after rounds 3 and 4. The earliest sink's leaf spans 0.15 ns
+  itself, so even one delay cell (at least 0.21 ns) would push its latest
+  sink past the latest of the spread.
 
 The delay cells of r48 took 0.24 ns ahead of another delay cell, 0.21 ns
 ahead of a ``clkbuf_4``, 0.24 ns ahead of a ``clkbuf_8`` and 0.31 ns ahead of a
 ``clkbuf_16`` on sign-off's extraction, within 0.03 ns of the model. The
-first round's tap moves are what the spread needs next. The row stands in
+first round's tap moves and the spread inside single leaves are what the
+spread needs next. The row stands in
 ``signoff/pending``, with the half-cycle paths that it protects met in w11
 and e18.
 
