@@ -17,15 +17,20 @@ Release 1.3
 * Base: layout r47, the flow of commit ``48e39a4`` on the RTL in which the
   aligner's issue is one net formed last (taken up at ``9ce4398``). Run w11
   passes every check of the sign-off command but the record of figures,
-  which named release 1.2's and is now brought up to date. The project's
-  clock report fails at ss (SRAM clock pins against the fetch-buffer flops,
+  which named release 1.2's and is now brought up to date (w12 passes it).
+  The project's clock report fails at ss (SRAM clock pins against the fetch-buffer flops,
   0.343 ns against 0.3 ns), so the base is not signed off by the project's
   own rule; the half-cycle paths meet setup and hold.
 * ECO revision: run e18 on r47, the two-credit rule as one ``a31oi_4`` at the
   issue's root (``ECO_RULE=root``). Setup closes at ss (+0.008 ns), with 14
   cells added and none moved. Its pending setup row is removed, and the
-  record brought up to date.
-* No clean ``make signoff`` of this release is recorded yet.
+  record brought up to date (e19 passes both).
+* A clean ``make signoff`` of commit ``0b4961c`` rebuilt the final DEFs of
+  r47 and e18 byte for byte in 55 minutes and gave ``SIGNOFF PASS ifu`` (30
+  passed, run w12) and ``SIGNOFF PASS ifu_eco`` (31 passed, run e19). The
+  floorplan check, scan shift and four-state reset check passed on both
+  layouts. The clock report failed at ss on both (0.343 ns), so the make
+  target ended with an error, as it must while that item is open.
 * The hand-off views of release 1.2 (r23 and e08) stay as listed below.
 
 Release 1.2

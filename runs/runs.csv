@@ -98,3 +98,5 @@ root form of the ECO rule on r47 (SIGNOFF FAIL: pending row to remove and record
 balance on sign-off's extraction in three rounds (spread 0.331; stopped after the balance),r48,balance,n/a,n/a,n/a,19104,0,436914,n/a
 balance on sign-off's extraction in four rounds (spread 0.317; stopped after the balance),r49,balance,n/a,n/a,n/a,19104,0,436914,n/a
 balance on sign-off's extraction in rounds 2 to 4 (spread 0.315; stopped after the balance),r50,balance,n/a,n/a,n/a,19104,0,436914,n/a
+clean make signoff of the base of release 1.3 (SIGNOFF PASS; clock report fails at ss),w12,signoff,0.009,n/a,0.085,n/a,0,n/a,65%
+clean make signoff of the ECO revision on r47 (SIGNOFF PASS; clock report fails at ss),e19,signoff,0.008,n/a,0.085,n/a,0,n/a,65%

@@ -1,4 +1,4 @@
-r36 to r50, w08 to w11 and e15 to e18: closure of the base in which the issue selects last
+r36 to r50, w08 to w12 and e15 to e19: closure of the base in which the issue selects last
 ===========================================================================================
 
 The routed base of the last round (r35) missed its whole sign-off (w07) on
@@ -7,8 +7,8 @@ mode, two npc.2 spacings and setup from ``rdr_packet_id``. This round
 restarted from that base's placement (``4_place.odb`` of r35, unchanged)
 and fixed each class at its cause, with the die, macros, pins, grid and the
 east-end cap kept. It also built the ECO's two-credit rule as one gate at
-the issue's root. Runs r36 to r50 are layouts, w08 to w11 whole sign-offs,
-e15 to e18 ECO layouts. r47 is the base of release 1.3.
+the issue's root. Runs r36 to r50 are layouts, w08 to w12 whole sign-offs,
+e15 to e19 ECO layouts and their sign-offs. r47 is the base of release 1.3.
 
 Test enable at the clock gates (Q1)
 -----------------------------------
@@ -304,15 +304,30 @@ spread needs next. The row stands in
 ``signoff/pending``, with the half-cycle paths that it protects met in w11
 and e18.
 
+Clean sign-off (w12, e19)
+-------------------------
+
+A clean ``make signoff`` of commit ``0b4961c``, from a fresh clone, rebuilt
+the final DEFs of r47 and e18 byte for byte (SHA-256 ``567e08d7...`` and
+``694c096a...``) in 55 minutes::
+
+  signoff: ifu SIGNOFF PASS ifu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  signoff: ifu_eco SIGNOFF PASS ifu_eco: 31 passed; not applicable: rebuilt, levels, faults
+  FAIL  spread_ss_100C_1v60: 0.343 ns from u_fetch_buffer.g_block[4].data[25]$_DFF_P_/CLK (4.262)
+        to u_fetch_buffer.g_block[5].data[93]$_DFF_P_/CLK (4.605), limit 0.3 ns
+
+The floorplan check (13 of 13), scan shift (8 of 8) and the four-state
+reset check pass on both layouts, and the clock report fails at ss on both.
+
 Outcome
 -------
 
 The base of release 1.3 is r47: the flow of commit ``48e39a4`` on the RTL of
 the round in which the issue selects last. Its ECO (e18) closes the
-two-credit rule. Both pass every check of the sign-off command but the
-record, which is mended. The base's SRAM spread at ss stays open in the
-project's own clock report. Release 1.2 stays described in the release
-notes.
+two-credit rule. Both give ``SIGNOFF PASS`` in the clean run (w12, e19). The
+SRAM spread at ss stays open in the project's own clock report, so neither
+revision is signed off by the project's rule. Release 1.2 stays described in
+the release notes.
 
 Not run or not done
 -------------------
@@ -324,5 +339,3 @@ Not run or not done
   inner cell is nearer sign-off's 0.24 ns than R5's 0.15 ns.
 * The crosstalk estimate on the rst_n tree's top net is not covered by any
   check.
-* The clock report was not run on e18's layout here; the clean
-  ``make signoff`` runs it.
