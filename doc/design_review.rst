@@ -946,8 +946,9 @@ specification and the change, which gave rows R1 to R8.
        (0.256 ns on the balance's own extraction). On sign-off's extraction
        the margin is -0.043 ns at ss, +0.072 ns at tt and +0.150 ns at ff.
        The ss figure stays open (``signoff/pending``): the balance reads the
-       layout tool's extraction, and three forms on sign-off's reached
-       0.331, 0.317 and 0.315 ns (r48 to r50).
+       layout tool's extraction. Three forms on sign-off's reached 0.331,
+       0.317 and 0.315 ns (r48 to r50), and a fourth 0.249 ns, which made
+       the paths from ``rdr_packet_id`` miss setup by 0.145 ns (r51).
      - Clock report at ss, tt and ff (w11); run record.
    * - Q6
      - minor

@@ -265,7 +265,7 @@ port skew at the port registers  0.346 ns             met
 * The spread is 0.228 ns at tt. At ss it misses the 0.3 ns limit by
   0.043 ns, because the balance stage reads the layout tool's own
   extraction, on which the same tree spreads by 0.256 ns (run record r36 to
-  r50). The half-cycle paths meet setup and hold.
+  r51). The half-cycle paths meet setup and hold.
 * The clock slew at tt is 118.7 ps at worst, against 150 ps.
 * The router leaves 0 violations. Sign-off's antenna check finds no net, and
   no pin is over the 0.75 ns slew limit.

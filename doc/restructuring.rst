@@ -119,7 +119,7 @@ fixed the sign-off's misses in the layout. The ECO's rule now stands in one
 so the rule costs one gate of 0.41 ns where e14's three took 1.44 ns. The
 base of w11 reads +0.935 ns on the loop and the ECO revision on it (e18)
 +0.936 ns, and its setup closes at ss. This base is release 1.3 (run record
-r36 to r50).
+r36 to r51).
 
 The worst loop path runs from ``u_aligner.offset_q[7]`` through the window
 select, the instruction walk and the issue decision into ``u_aligner.block_q``

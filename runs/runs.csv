@@ -100,3 +100,4 @@ balance on sign-off's extraction in four rounds (spread 0.317; stopped after the
 balance on sign-off's extraction in rounds 2 to 4 (spread 0.315; stopped after the balance),r50,balance,n/a,n/a,n/a,19104,0,436914,n/a
 clean make signoff of the base of release 1.3 (SIGNOFF PASS; clock report fails at ss),w12,signoff,0.009,n/a,0.085,n/a,0,n/a,65%
 clean make signoff of the ECO revision on r47 (SIGNOFF PASS; clock report fails at ss),e19,signoff,0.008,n/a,0.085,n/a,0,n/a,65%
+later tap for a leaf too wide for a delay cell on sign-off's extraction (spread 0.249; setup -0.169 in the flow's final report),r51,final,-0.169,-4.435,0.081,19104,0,436914,n/a

@@ -1,5 +1,5 @@
-r36 to r50, w08 to w12 and e15 to e19: closure of the base in which the issue selects last
-===========================================================================================
+r36 to r51, w08 to w12 and e15 to e19: closure of the base in which the issue selects last
+==========================================================================================
 
 The routed base of the last round (r35) missed its whole sign-off (w07) on
 four classes: slews at the clock gates' test enables, recovery in shift
@@ -7,7 +7,7 @@ mode, two npc.2 spacings and setup from ``rdr_packet_id``. This round
 restarted from that base's placement (``4_place.odb`` of r35, unchanged)
 and fixed each class at its cause, with the die, macros, pins, grid and the
 east-end cap kept. It also built the ECO's two-credit rule as one gate at
-the issue's root. Runs r36 to r50 are layouts, w08 to w12 whole sign-offs,
+the issue's root. Runs r36 to r51 are layouts, w08 to w12 whole sign-offs,
 e15 to e19 ECO layouts and their sign-offs. r47 is the base of release 1.3.
 
 Test enable at the clock gates (Q1)
@@ -295,12 +295,21 @@ kept out of the release) were tried on the same routed database:
   and 0.315 ns after rounds 3 and 4. The earliest sink's leaf spans 0.15 ns
   itself, so even one delay cell (at least 0.21 ns) would push its latest
   sink past the latest of the spread.
+* r51, as r50 with a later tap for a leaf too wide for a delay cell:
+  0.244 ns after round 4, and 0.249 ns on OpenROAD's extraction of the
+  final DEF, within the limit. But the mean arrival moved later with the
+  delayed leaves, and the paths from ``rdr_packet_id`` to the refill unit
+  and the lane valid bits then missed setup by 0.145 ns in a session on that
+  extraction (flow's final report: -0.169 ns). It was not signed off or
+  released.
 
 The delay cells of r48 took 0.24 ns ahead of another delay cell, 0.21 ns
 ahead of a ``clkbuf_4``, 0.24 ns ahead of a ``clkbuf_8`` and 0.31 ns ahead of a
 ``clkbuf_16`` on sign-off's extraction, within 0.03 ns of the model. The
 first round's tap moves and the spread inside single leaves are what the
-spread needs next. The row stands in
+spread needs, and r51 shows that closing it moves the mean arrival that the
+port budgets count from, so the balance and the input paths from
+``rdr_packet_id`` must be closed together. The row stands in
 ``signoff/pending``, with the half-cycle paths that it protects met in w11
 and e18.
 
