@@ -26,6 +26,25 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# RESET AND TEST-ENABLE SPACING
+# The upper levels of the rst_n, preset_n and scan_mode trees run up to 1,150 um along the channel, and
+# the router's crosstalk estimate put the top net of the rst_n tree at 0.71 of the supply from switching
+# neighbours (w12), enough to reset flops. Every net above the leaf level of these trees keeps one free
+# track on each side. Three times the layer's spacing clears the neighbouring track on every layer, where
+# twice that would not on met2 and met4.
+create_ndr -name tree_spacing -spacing *3 -width *1
+set spaced_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^(rst_n|preset_n|scan_mode)_tree_net_([0-9]+)_[0-9]+$} [$net getName] -> tree level] && $level >= 2} {
+    assign_ndr -ndr tree_spacing -net [$net getName]
+    incr spaced_nets
+  }
+}
+if {$spaced_nets == 0} {
+  error "route: no upper-level net of the reset and test-enable trees"
+}
+puts "route: $spaced_nets tree nets spaced"
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
