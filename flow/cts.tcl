@@ -40,6 +40,95 @@ foreach inst [$block getInsts] {
   }
 }
 
+# FETCH-BUFFER CLOCK GATES
+# Each fetch-buffer block holds words of every bank, so its flops stand along the whole channel beside
+# their banks (x 730 to 2330 um), and one gate's tree across that length put its leaves 0.23 ns apart at
+# ss on sign-off's extraction (w12). Each gate is copied for every column of its flops, and each copy
+# stands beside its column, so the ungated tree carries the clock along the channel and every gated
+# tree stays local.
+set gate_column_span 300.0 ;# um, widest column of flops behind one gate
+
+proc flop_columns {points span} {
+  set sorted [lsort -real -index 1 $points]
+  if {[lindex $sorted end 1] - [lindex $sorted 0 1] <= $span || [llength $sorted] < 2} {
+    return [list $sorted]
+  }
+  set widest 0.0
+  set cut 1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [flop_columns [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+    [flop_columns [lrange $sorted $cut end] $span]]
+}
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match *sdlclkp* [[$gate getMaster] getName]] || ![string match u_fetch_buffer.* [$gate getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  set columns [flop_columns $points $gate_column_span]
+  set index 0
+  foreach column $columns {
+    if {$index == 0} {
+      set copy $gate
+      set net $gated_net
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_column_$index]
+      # The test-enable net is kept from the repairs, and takes the copies all the same.
+      foreach pin {CLK GATE SCE} {
+        set input [[$gate findITerm $pin] getNet]
+        set kept [$input isDoNotTouch]
+        $input setDoNotTouch 0
+        [$copy findITerm $pin] connect $input
+        $input setDoNotTouch $kept
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_column_$index]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach point $column {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+      }
+      incr gate_copies
+    }
+    # The gate goes to the flop nearest the column's centre.
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap point $column {lindex $point 1}]] / [llength $column]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap point $column {lindex $point 2}]] / [llength $column]}]
+    set nearest ""
+    foreach point $column {
+      set distance [expr {abs([lindex $point 1] - $centre_x) + abs([lindex $point 2] - $centre_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set x [lindex $point 1]
+        set y [lindex $point 2]
+      }
+    }
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    puts [format "cts: %s column %d, %d flops, x %.0f to %.0f um" [$gate getName] $index [llength $column] \
+      [lindex $column 0 1] [lindex $column end 1]]
+    incr index
+  }
+}
+if {$gate_copies == 0} {
+  error "cts: no fetch-buffer clock gate was copied"
+}
+detailed_placement
+check_placement -verbose
+
 # CLOCK TREES
 clock_tree_synthesis -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -root_buf sky130_fd_sc_hd__clkbuf_16 {*}$::env(CTS_ARGS)
