@@ -17,6 +17,7 @@ set tree_levels {
   {6 800.0}
   {4 1600.0}
 } ;# loads and span in um of each level's groups, the last one repeated up to a single buffer
+set tree_segment 400.0 ;# um of wire at most between the root and a repeater, or between repeaters
 
 proc tree_output {inst} {
   foreach iterm [$inst getITerms] {
@@ -103,6 +104,40 @@ proc tree_master {points x y} {
   return [lindex $::tree_sizes end]
 }
 
+# Repeaters on the way from a driver at (from_x, from_y) to the load pin of point, along x first when
+# x_first is set and along y first otherwise, at most tree_segment um apart. Returns the input point of
+# the first repeater, or point itself where none is needed.
+proc tree_repeaters {point from_x from_y x_first name level} {
+  upvar 1 count count built built
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $point load to_x to_y
+  set first_leg [expr {$x_first ? abs($to_x - $from_x) : abs($to_y - $from_y)}]
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set repeaters [expr {int(ceil($length / $::tree_segment)) - 1}]
+  for {set step $repeaters} {$step >= 1} {incr step -1} {
+    set along [expr {$length * $step / ($repeaters + 1)}]
+    set second [expr {$along - $first_leg}]
+    if {$x_first} {
+      set x [expr {$along <= $first_leg ? $from_x + ($to_x > $from_x ? $along : -$along) : $to_x}]
+      set y [expr {$along <= $first_leg ? $from_y : $from_y + ($to_y > $from_y ? $second : -$second)}]
+    } else {
+      set x [expr {$along <= $first_leg ? $from_x : $from_x + ($to_x > $from_x ? $second : -$second)}]
+      set y [expr {$along <= $first_leg ? $from_y + ($to_y > $from_y ? $along : -$along) : $to_y}]
+    }
+    set master [tree_master [list $point] $x $y]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_tree_${level}_[incr count]]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_tree_net_${level}_$count]
+    [$buffer findITerm X] connect $net
+    [lindex $point 0] connect $net
+    lappend built $buffer $net
+    set point [list [$buffer findITerm A] $x $y]
+  }
+  return $point
+}
+
 # Builds the tree of root_net again and returns the number of buffers it now has.
 proc rebuild_tree {root_net name} {
   set block [ord::get_db_block]
@@ -162,7 +197,7 @@ proc rebuild_tree {root_net name} {
     set next {}
     set groups [tree_groups $points $group_count $span]
 
-    # A level that joins nothing ends the tree: its points all hang on one buffer at the root.
+    # A level that joins nothing ends the tree: its points all hang on one buffer.
     if {[llength $groups] == [llength $points] && $level > 1} {
       set groups [list $points]
     }
@@ -183,28 +218,32 @@ proc rebuild_tree {root_net name} {
           set y [lindex $point 2]
         }
       }
-      # The last buffer stands at the root, so that the long wire to the channel hangs on a strong driver
-      # and not on the root (the first run of this stage drove 1,150 um from the rst_n bypass, which the
-      # router's crosstalk estimate gave 0.69 of the supply).
-      if {[llength $groups] == 1} {
-        lassign [[$root_net getFirstOutput] getAvgXY] found root_x root_y
-        set x [expr {$root_x / double($dbu)}]
-        set y [expr {$root_y / double($dbu)}]
-      }
       set master [tree_master $group $x $y]
       set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_tree_${level}_[incr count]]
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create $block ${name}_tree_net_${level}_$count]
       [$buffer findITerm X] connect $net
+      lappend built $buffer $net
+      # Above the leaf level a far load takes repeaters along the channel, so that no net of the tree
+      # runs far on one driver.
       foreach point $group {
+        if {$level > 1} {
+          set point [tree_repeaters $point $x $y 1 $name $level]
+        }
         [lindex $point 0] connect $net
       }
-      lappend built $buffer $net
       lappend next [list [$buffer findITerm A] $x $y]
     }
     set points $next
   }
+  # REPEATERS FROM THE ROOT
+  # The last buffer stands among its loads, and repeaters carry the signal there from the root, first
+  # along y through the south gap. With the last buffer at the root, the top net of the rst_n tree ran
+  # 1,500 um, and the router's crosstalk estimate gave it 0.71 of the supply (w12).
+  lassign [[$root_net getFirstOutput] getAvgXY] found root_x root_y
+  set points [list [tree_repeaters [lindex $points 0] [expr {$root_x / double($dbu)}] \
+    [expr {$root_y / double($dbu)}] 0 $name [incr level]]]
   foreach point $points {
     [lindex $point 0] connect $root_net
   }
