@@ -62,9 +62,15 @@ set stronger [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
 
 # ROUTED ARRIVALS
+# Every arrival of the balance is read on the sign-off's extraction, through a DEF of the design.
 proc extract_slow {} {
-  extract_parasitics -ext_model_file [dict get $::rc_rules $::slow_corner]
-  write_spef $::build_dir/balance_ss.spef
+  write_def $::build_dir/balance.def
+  set ::env(EXTRACT_DEF) $::build_dir/balance.def
+  set ::env(EXTRACT_RULES) [dict get $::rc_rules $::slow_corner]
+  set ::env(EXTRACT_SPEF) $::build_dir/balance_ss.spef
+  if {[catch {exec openroad -no_splash -no_init -threads 4 -exit flow/extract.tcl > $::build_dir/logs/balance_extract.log 2>@1} message]} {
+    error "balance: extraction failed ($message), see $::build_dir/logs/balance_extract.log"
+  }
   read_spef -corner $::slow_corner $::build_dir/balance_ss.spef
 }
 

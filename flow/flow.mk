@@ -33,7 +33,7 @@ CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/setup.tcl flow/corners.tcl flow/cts.
   $(NPC_PADDING)
 ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl $(ALL_SDC) \
   $(POST_DETAIL_ROUTE_TCL) $(NPC_PADDING)
-BALANCE_INPUTS := $(BUILD_DIR)/5_3_repaired.odb flow/setup.tcl flow/corners.tcl flow/balance.tcl $(ALL_SDC) \
+BALANCE_INPUTS := $(BUILD_DIR)/5_3_repaired.odb flow/setup.tcl flow/corners.tcl flow/balance.tcl flow/extract.tcl $(ALL_SDC) \
   $(POST_DETAIL_ROUTE_TCL) $(NPC_PADDING)
 ANTENNA_INPUTS := $(BUILD_DIR)/5_4_balanced.odb flow/setup.tcl flow/corners.tcl flow/antenna.tcl $(ALL_SDC) \
   $(FINAL_REPAIR_TCL) $(NPC_PADDING)
