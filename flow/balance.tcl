@@ -703,6 +703,101 @@ for {set round 1} {$round <= 3} {incr round} {
     $spread_low $spread_high [expr {$spread_high - $spread_low}] $mean $port_skew $::port_pin]
 puts $out [join [lrange $::extremes 0 40] \n]
 }
+
+# PORT CAPTURE LEAVES
+# The input ports' delays count from the mean arrival, so a register that captures a port path early
+# loses that time: the refill unit's line buffer took its clock 0.55 ns before the mean in the first run
+# with the spaced reset tree, and the paths from rdr_packet_id, 5.1 ns of logic, missed by 0.16 ns there.
+# A leaf with a register whose data input is short of slack takes delay cells up to capture_aim after the
+# mean, within the port skew limit, where every register of the leaf has the slack at its outputs to
+# give.
+set capture_slack 0.10 ;# ns at ss, setup slack at a data input below which the leaf is moved
+set capture_aim 0.10 ;# ns at ss after the mean
+set capture_spare 0.15 ;# ns at ss, slack that the outputs keep after the move
+
+proc pin_slack {iterm} {
+  set slack [get_property [get_pins [iterm_name $iterm]] slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+set leaf_registers [dict create]
+foreach sink $sinks {
+  lassign $sink kind iterm arrival
+  if {$kind ne "register"} {
+    continue
+  }
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  dict lappend leaf_registers [$driver getName] [list [$iterm getInst] $arrival]
+}
+set delays {}
+dict for {name members} $leaf_registers {
+  set short 0
+  set spare 1e9
+  set high -1e9
+  set low 1e9
+  foreach member $members {
+    lassign $member inst arrival
+    set high [expr {max($high, $arrival)}]
+    set low [expr {min($low, $arrival)}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm isClocked] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [pin_slack $iterm] < $capture_slack} {
+        set short 1
+      } elseif {[$iterm isOutputSignal]} {
+        set spare [expr {min($spare, [pin_slack $iterm])}]
+      }
+    }
+  }
+  if {!$short || $low >= $mean + $capture_aim} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set best_count 0
+  set best_error 1e9
+  for {set count 1} {$count <= 3} {incr count} {
+    set delay [chain_delay $inst $count]
+    set error [expr {abs($low + $delay - ($mean + $capture_aim))}]
+    if {$high + $delay <= $mean + $port_target && $delay + $capture_spare <= $spare && $error < $best_error} {
+      set best_count $count
+      set best_error $error
+    }
+  }
+  if {$best_count > 0} {
+    lappend delays [list $inst $best_count]
+    puts $out [format "%-34s capture leaf %.3f to %.3f ns, output slack %.3f ns: %d delay cells" $name $low $high \
+      $spare $best_count]
+  } else {
+    puts $out [format "%-34s capture leaf %.3f to %.3f ns, output slack %.3f ns: left" $name $low $high $spare]
+  }
+}
+if {[llength $delays] > 0} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] 1
+  }
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set touched [dict create]
+  foreach delay $delays {
+    lassign $delay inst count
+    set input [clock_input $inst]
+    dict set touched [[$input getNet] getName] 1
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_master -load_pins [get_pins [iterm_name $input]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_delay \
+        -net_name clock_delay_net
+    }
+  }
+  route_changes $touched [dict create] capture
+  extract_slow
+  set sinks [clock_sinks $block]
+  lassign [summary $sinks] spread_low spread_high mean port_skew
+  puts $out [format "capture leaves: SRAM and fetch-buffer clk %.3f to %.3f ns (spread %.3f), register mean %.3f ns, port skew %.3f ns (%s)" \
+    $spread_low $spread_high [expr {$spread_high - $spread_low}] $mean $port_skew $::port_pin]
+}
 close $out
 
 # REPAIR ON THE BALANCED TREE
