@@ -47,7 +47,6 @@ foreach inst [$block getInsts] {
 # stands beside its column, so the ungated tree carries the clock along the channel and every gated
 # tree stays local.
 set gate_column_span 300.0 ;# um, widest column of flops behind one gate
-set gate_column_least 8 ;# flops, a smaller column joins its nearer neighbour
 
 proc flop_columns {points span} {
   set sorted [lsort -real -index 1 $points]
@@ -81,28 +80,6 @@ foreach gate [$block getInsts] {
     }
   }
   set columns [flop_columns $points $gate_column_span]
-  # Copies with three to five flops ended up to 0.25 ns after the median of the fetch buffer at ss (first
-  # run with copies), because the tree builder hooked them late, so small columns join their neighbours.
-  set index 0
-  while {[llength $columns] > 1 && $index < [llength $columns]} {
-    if {[llength [lindex $columns $index]] >= $gate_column_least} {
-      incr index
-      continue
-    }
-    set left_gap 1e9
-    set right_gap 1e9
-    if {$index > 0} {
-      set left_gap [expr {[lindex $columns $index 0 1] - [lindex $columns [expr {$index - 1}] end 1]}]
-    }
-    if {$index < [llength $columns] - 1} {
-      set right_gap [expr {[lindex $columns [expr {$index + 1}] 0 1] - [lindex $columns $index end 1]}]
-    }
-    set other [expr {$left_gap <= $right_gap ? $index - 1 : $index + 1}]
-    set first [expr {min($index, $other)}]
-    set joined [concat [lindex $columns $first] [lindex $columns [expr {$first + 1}]]]
-    set columns [lreplace $columns $first [expr {$first + 1}] $joined]
-    set index 0
-  }
   set index 0
   foreach column $columns {
     if {$index == 0} {
