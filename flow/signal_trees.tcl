@@ -17,7 +17,7 @@ set tree_levels {
   {6 800.0}
   {4 1600.0}
 } ;# loads and span in um of each level's groups, the last one repeated up to a single buffer
-set tree_segment 400.0 ;# um of wire at most between the root and a repeater, or between repeaters
+set tree_segment 300.0 ;# um between a driver and a far load, or between repeaters
 
 proc tree_output {inst} {
   foreach iterm [$inst getITerms] {
@@ -205,6 +205,11 @@ proc rebuild_tree {root_net name} {
       error "signal trees: $name has no single root buffer after 12 levels"
     }
     foreach group $groups {
+      # A single point goes up a level as it is, since a buffer beside it would drive it alone.
+      if {[llength $group] == 1 && $level > 1} {
+        lappend next [lindex $group 0]
+        continue
+      }
       # The buffer goes to the load nearest the group's centre, since the centre itself can fall on a
       # macro between loads.
       set centre_x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
@@ -226,7 +231,8 @@ proc rebuild_tree {root_net name} {
       [$buffer findITerm X] connect $net
       lappend built $buffer $net
       # Above the leaf level a far load takes repeaters along the channel, so that no net of the tree
-      # runs far on one driver.
+      # runs far on one driver. At 400 um between repeaters, one net of the rst_n tree still routed
+      # 1,010 um and its crosstalk estimate was 0.62 of the supply (r58).
       foreach point $group {
         if {$level > 1} {
           set point [tree_repeaters $point $x $y 1 $name $level]
