@@ -377,13 +377,114 @@ puts $out [format "tree buffers: SRAM and fetch-buffer clk %.3f to %.3f ns (spre
   $spread_low $spread_high [expr {$spread_high - $spread_low}] $mean $port_skew $::port_pin]
 puts $out [join [lrange $::extremes 0 40] \n]
 
+# PORT CAPTURE LEAVES
+# The input ports' delays count from the mean arrival, so a register that captures a port path early
+# loses that time: the refill unit's line buffer took its clock 0.55 ns before the mean in the first run
+# with the spaced reset tree, and the paths from rdr_packet_id, 5.1 ns of logic, missed by 0.16 ns there.
+# A leaf with a register whose data input is short of slack on a path from an input port takes delay
+# cells up to capture_aim after the mean, within the port skew limit, where every register of the leaf
+# has the slack at its outputs to give. Without the condition on the path's start, 120 leaves of the
+# issue queue's entries moved as well (r57).
+set capture_slack 0.10 ;# ns at ss, setup slack at a data input below which the leaf is moved
+set capture_aim 0.10 ;# ns at ss after the mean
+set capture_spare 0.15 ;# ns at ss, slack that the outputs keep after the move
+
+proc pin_slack {iterm} {
+  set slack [get_property [get_pins [iterm_name $iterm]] slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
+set port_inputs [all_inputs]
+set leaf_registers [dict create]
+foreach sink $sinks {
+  lassign $sink kind iterm arrival
+  if {$kind ne "register"} {
+    continue
+  }
+  set driver [[[$iterm getNet] getFirstOutput] getInst]
+  dict lappend leaf_registers [$driver getName] [list [$iterm getInst] $arrival]
+}
+set delays {}
+dict for {name members} $leaf_registers {
+  set short 0
+  set spare 1e9
+  set high -1e9
+  set low 1e9
+  foreach member $members {
+    lassign $member inst arrival
+    set high [expr {max($high, $arrival)}]
+    set low [expr {min($low, $arrival)}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm isClocked] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [pin_slack $iterm] < $capture_slack} {
+        foreach path [find_timing_paths -from $port_inputs -to [get_pins [iterm_name $iterm]] -path_delay max] {
+          if {[get_property $path slack] < $capture_slack} {
+            set short 1
+          }
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        set spare [expr {min($spare, [pin_slack $iterm])}]
+      }
+    }
+  }
+  if {!$short || $low >= $mean + $capture_aim} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set best_count 0
+  set best_error 1e9
+  for {set count 1} {$count <= 3} {incr count} {
+    set delay [chain_delay $inst $count]
+    set error [expr {abs($low + $delay - ($mean + $capture_aim))}]
+    if {$high + $delay <= $mean + $port_target && $delay + $capture_spare <= $spare && $error < $best_error} {
+      set best_count $count
+      set best_error $error
+    }
+  }
+  if {$best_count > 0} {
+    lappend delays [list $inst $best_count]
+    puts $out [format "%-34s capture leaf %.3f to %.3f ns, output slack %.3f ns: %d delay cells" $name $low $high \
+      $spare $best_count]
+  } else {
+    puts $out [format "%-34s capture leaf %.3f to %.3f ns, output slack %.3f ns: left" $name $low $high $spare]
+  }
+}
+if {[llength $delays] > 0} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] 1
+  }
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set touched [dict create]
+  foreach delay $delays {
+    lassign $delay inst count
+    set input [clock_input $inst]
+    dict set touched [[$input getNet] getName] 1
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $delay_master -load_pins [get_pins [iterm_name $input]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_delay \
+        -net_name clock_delay_net
+    }
+  }
+  route_changes $touched [dict create] capture
+  extract_slow
+  set sinks [clock_sinks $block]
+  lassign [summary $sinks] spread_low spread_high mean port_skew
+  puts $out [format "capture leaves: SRAM and fetch-buffer clk %.3f to %.3f ns (spread %.3f), register mean %.3f ns, port skew %.3f ns (%s)" \
+    $spread_low $spread_high [expr {$spread_high - $spread_low}] $mean $port_skew $::port_pin]
+}
+
 # BRANCHES
 # A branch begins at an SRAM clock buffer, a clock gate or a leaf buffer. Each keeps its own delay, so
 # moving its input to another net of its domain shifts all its sinks by the difference in arrival there.
 # Sinks of the spread go to the median of the fetch-buffer flops and SRAM pins; late or early port
 # registers go toward the mean.
-# Three rounds, each on the arrivals extracted after the last.
-for {set round 1} {$round <= 3} {incr round} {
+# Four rounds, each on the arrivals extracted after the last.
+for {set round 1} {$round <= 4} {incr round} {
   # A round runs only while the spread or the port skew is outside its limit less a margin for the later
   # stages. One routed tree of this base met both (0.261 and 0.211 ns), and a first round took its spread
   # to 0.417 ns.
@@ -463,9 +564,10 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend moves [list $name [expr {$target - $middle}] [lindex $arrivals 0] [lindex $arrivals end]]
     }
   }
-  # The last round only delays early branches of the spread, since taps in the earlier rounds were off by
-  # up to 0.1 ns. Only a branch that starts more than late_window before the latest sink is delayed, to the
-  # middle of that window, and never past the latest sink. Delaying every branch outside the aim of
+  # The last two rounds only delay early branches of the spread, since taps in the earlier rounds were off
+  # by up to 0.1 ns. Only a branch that starts more than late_window before the latest sink is delayed, to
+  # the middle of that window, and never past the latest sink. One such round left 0.324 ns with early
+  # leaves that a further one could still take (r58). Delaying every branch outside the aim of
   # 0.2 ns moved the bulk of the sinks by a step each and left new latest ones (0.358 and 0.381 ns in
   # the first two balance runs on this base).
   if {$round >= 3} {
@@ -527,7 +629,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   dict for {name members} $leaf_members {
-    if {$round == 3} {
+    if {$round >= 3} {
       break
     }
     set inst [$block findInst $name]
@@ -704,100 +806,6 @@ for {set round 1} {$round <= 3} {incr round} {
 puts $out [join [lrange $::extremes 0 40] \n]
 }
 
-# PORT CAPTURE LEAVES
-# The input ports' delays count from the mean arrival, so a register that captures a port path early
-# loses that time: the refill unit's line buffer took its clock 0.55 ns before the mean in the first run
-# with the spaced reset tree, and the paths from rdr_packet_id, 5.1 ns of logic, missed by 0.16 ns there.
-# A leaf with a register whose data input is short of slack takes delay cells up to capture_aim after the
-# mean, within the port skew limit, where every register of the leaf has the slack at its outputs to
-# give.
-set capture_slack 0.10 ;# ns at ss, setup slack at a data input below which the leaf is moved
-set capture_aim 0.10 ;# ns at ss after the mean
-set capture_spare 0.15 ;# ns at ss, slack that the outputs keep after the move
-
-proc pin_slack {iterm} {
-  set slack [get_property [get_pins [iterm_name $iterm]] slack_max]
-  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
-}
-
-set leaf_registers [dict create]
-foreach sink $sinks {
-  lassign $sink kind iterm arrival
-  if {$kind ne "register"} {
-    continue
-  }
-  set driver [[[$iterm getNet] getFirstOutput] getInst]
-  dict lappend leaf_registers [$driver getName] [list [$iterm getInst] $arrival]
-}
-set delays {}
-dict for {name members} $leaf_registers {
-  set short 0
-  set spare 1e9
-  set high -1e9
-  set low 1e9
-  foreach member $members {
-    lassign $member inst arrival
-    set high [expr {max($high, $arrival)}]
-    set low [expr {min($low, $arrival)}]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] eq "NULL" || [$iterm isClocked] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[$iterm isInputSignal] && [pin_slack $iterm] < $capture_slack} {
-        set short 1
-      } elseif {[$iterm isOutputSignal]} {
-        set spare [expr {min($spare, [pin_slack $iterm])}]
-      }
-    }
-  }
-  if {!$short || $low >= $mean + $capture_aim} {
-    continue
-  }
-  set inst [$block findInst $name]
-  set best_count 0
-  set best_error 1e9
-  for {set count 1} {$count <= 3} {incr count} {
-    set delay [chain_delay $inst $count]
-    set error [expr {abs($low + $delay - ($mean + $capture_aim))}]
-    if {$high + $delay <= $mean + $port_target && $delay + $capture_spare <= $spare && $error < $best_error} {
-      set best_count $count
-      set best_error $error
-    }
-  }
-  if {$best_count > 0} {
-    lappend delays [list $inst $best_count]
-    puts $out [format "%-34s capture leaf %.3f to %.3f ns, output slack %.3f ns: %d delay cells" $name $low $high \
-      $spare $best_count]
-  } else {
-    puts $out [format "%-34s capture leaf %.3f to %.3f ns, output slack %.3f ns: left" $name $low $high $spare]
-  }
-}
-if {[llength $delays] > 0} {
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] 1
-  }
-  estimate_parasitics -placement
-  global_route -start_incremental
-  set touched [dict create]
-  foreach delay $delays {
-    lassign $delay inst count
-    set input [clock_input $inst]
-    dict set touched [[$input getNet] getName] 1
-    lassign [$inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $delay_master -load_pins [get_pins [iterm_name $input]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_delay \
-        -net_name clock_delay_net
-    }
-  }
-  route_changes $touched [dict create] capture
-  extract_slow
-  set sinks [clock_sinks $block]
-  lassign [summary $sinks] spread_low spread_high mean port_skew
-  puts $out [format "capture leaves: SRAM and fetch-buffer clk %.3f to %.3f ns (spread %.3f), register mean %.3f ns, port skew %.3f ns (%s)" \
-    $spread_low $spread_high [expr {$spread_high - $spread_low}] $mean $port_skew $::port_pin]
-}
 close $out
 
 # REPAIR ON THE BALANCED TREE
