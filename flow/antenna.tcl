@@ -306,6 +306,141 @@ foreach net $kept_nets {
 }
 check_placement -verbose
 
+# SETUP ON THE SIGN-OFF'S EXTRACTION
+# The layout tool's extraction read the paths from rdr_packet_id about 0.09 ns shorter than the
+# sign-off's, so two of them missed there by 0.019 ns while the flow read +0.072 ns (r59). On the
+# sign-off's extraction, each cell of a path short of trim_margin takes the next drive of its family where
+# the timer shows that its path gains and the worst slack does not fall. The nets on the new cells are
+# routed again and extracted, and a pass that loses slack on the new wires is taken back (r62 lost
+# 0.005 ns in one pass).
+set trim_margin 0.05 ;# ns at ss, for the fill of the final stage
+set trim_cells 40 ;# in each pass
+source flow/signoff_parasitics.tcl
+
+proc next_drive {master} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> family size]} {
+    return ""
+  }
+  foreach bigger {2 3 4 6 8 12 16} {
+    if {$bigger > $size && [[ord::get_db] findMaster ${family}_$bigger] ne "NULL"} {
+      return ${family}_$bigger
+    }
+  }
+  return ""
+}
+
+# Swaps each listed cell to the given master, with every other cell locked, and routes its nets again.
+proc swap_and_route {swaps tag} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  dict for {name master} $swaps {
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name master} $swaps {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::report_dir/antenna_${tag}_congestion.rpt
+  set report $::report_dir/route_drc_$tag.rpt
+  detailed_route -output_drc $report -verbose 1
+  for {set call 1} {$call <= 3 && [drc_count $report] > 0} {incr call} {
+    set report $::report_dir/route_drc_${tag}_further_$call.rpt
+    detailed_route -output_drc $report -verbose 1
+  }
+}
+
+signoff_parasitics trim_0
+set trim_out [open $report_dir/trim.txt w]
+set kept_worst [sta::worst_slack_cmd max]
+puts $trim_out [format "pass 0: setup %.3f ns at ss on the sign-off's extraction" [expr {1e9 * $kept_worst}]]
+for {set pass 1} {$pass <= 3 && $kept_worst < 1e-9 * $trim_margin} {incr pass} {
+  set trim_worst $kept_worst
+  set trimmed [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -slack_max $trim_margin] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [dict size $trimmed] >= $trim_cells} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $trimmed [$inst getName]] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set next [next_drive $master]
+      if {$next eq "" || [string match *clk* $master]} {
+        continue
+      }
+      set before [get_property [get_pins $endpoint] slack_max]
+      $inst swapMaster [$db findMaster $next]
+      set after [get_property [get_pins $endpoint] slack_max]
+      set worst [sta::worst_slack_cmd max]
+      if {$after > $before + 0.002 && $worst >= $trim_worst} {
+        dict set trimmed [$inst getName] [list $master $next]
+        set trim_worst $worst
+        puts $trim_out [format "  %-30s %s to %s, %s %+.3f ns" [$inst getName] $master $next $endpoint [expr {$after - $before}]]
+      } else {
+        $inst swapMaster [$db findMaster $master]
+      }
+    }
+  }
+  if {[dict size $trimmed] == 0} {
+    puts $trim_out "pass $pass: no cell gains"
+    break
+  }
+
+  # The swaps are made again on the estimated wires, so that the incremental route sees them.
+  set back [dict create]
+  set ahead [dict create]
+  dict for {name masters} $trimmed {
+    [$block findInst $name] swapMaster [$db findMaster [lindex $masters 0]]
+    dict set back $name [lindex $masters 0]
+    dict set ahead $name [lindex $masters 1]
+  }
+  swap_and_route $ahead trim_$pass
+  signoff_parasitics trim_$pass
+  set worst [sta::worst_slack_cmd max]
+  puts $trim_out [format "pass %d: %d cells, setup %.3f ns at ss on the new wires" $pass [dict size $trimmed] [expr {1e9 * $worst}]]
+  if {$worst < $kept_worst} {
+    swap_and_route $back trim_${pass}_back
+    signoff_parasitics trim_${pass}_back
+    puts $trim_out [format "pass %d taken back: setup %.3f ns at ss" $pass [expr {1e9 * [sta::worst_slack_cmd max]}]]
+    break
+  }
+  set kept_worst $worst
+}
+close $trim_out
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+set diodes_before [diode_count $block]
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin $antenna_margin
+if {[diode_count $block] > $diodes_before} {
+  detailed_route -output_drc $report_dir/route_drc_trim_antennas.rpt -verbose 1
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+check_placement -verbose
+
 check_antennas -report_file $report_dir/route_antennas.txt
 
 # SAVE

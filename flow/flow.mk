@@ -33,13 +33,16 @@ CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/setup.tcl flow/corners.tcl flow/cts.
   $(NPC_PADDING)
 ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl $(ALL_SDC) \
   $(POST_DETAIL_ROUTE_TCL) $(NPC_PADDING)
-BALANCE_INPUTS := $(BUILD_DIR)/5_3_repaired.odb flow/setup.tcl flow/corners.tcl flow/balance.tcl flow/extract.tcl $(ALL_SDC) \
+BALANCE_INPUTS := $(BUILD_DIR)/5_3_repaired.odb flow/setup.tcl flow/corners.tcl flow/balance.tcl flow/extract.tcl flow/signoff_parasitics.tcl $(ALL_SDC) \
   $(POST_DETAIL_ROUTE_TCL) $(NPC_PADDING)
-ANTENNA_INPUTS := $(BUILD_DIR)/5_4_balanced.odb flow/setup.tcl flow/corners.tcl flow/antenna.tcl $(ALL_SDC) \
+ANTENNA_INPUTS := $(BUILD_DIR)/5_4_balanced.odb flow/setup.tcl flow/corners.tcl flow/antenna.tcl flow/extract.tcl flow/signoff_parasitics.tcl $(ALL_SDC) \
   $(FINAL_REPAIR_TCL) $(NPC_PADDING)
 FINAL_INPUTS := $(BUILD_DIR)/5_route.odb flow/setup.tcl flow/corners.tcl flow/finish.tcl $(ALL_SDC)
 GDS_INPUTS := $(BUILD_DIR)/6_final.def flow/stream_gds.py
 HANDOFF_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/setup.tcl flow/views.tcl $(ALL_SDC)
+
+# The balance and the antenna stage read the sign-off's extractor, so its version is part of their stamps.
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
 
 define content_stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
@@ -56,8 +59,8 @@ $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,shift,$(SHIFT_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(CTS_ARGS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
-$(eval $(call content_stamp,balance,$(BALANCE_INPUTS)))
-$(eval $(call content_stamp,antenna,$(ANTENNA_INPUTS)))
+$(eval $(call content_stamp,balance,$(BALANCE_INPUTS),$(EXTRACT_VERSION)))
+$(eval $(call content_stamp,antenna,$(ANTENNA_INPUTS),$(EXTRACT_VERSION)))
 $(eval $(call content_stamp,final,$(FINAL_INPUTS)))
 $(eval $(call content_stamp,gds,$(GDS_INPUTS)))
 $(eval $(call content_stamp,handoff,$(HANDOFF_INPUTS)))
