@@ -62,16 +62,9 @@ set stronger [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
 
 # ROUTED ARRIVALS
-# Every arrival of the balance is read on the sign-off's extraction, through a DEF of the design.
+source flow/signoff_parasitics.tcl
 proc extract_slow {} {
-  write_def $::build_dir/balance.def
-  set ::env(EXTRACT_DEF) $::build_dir/balance.def
-  set ::env(EXTRACT_RULES) [dict get $::rc_rules $::slow_corner]
-  set ::env(EXTRACT_SPEF) $::build_dir/balance_ss.spef
-  if {[catch {exec openroad -no_splash -no_init -threads 4 -exit flow/extract.tcl > $::build_dir/logs/balance_extract.log 2>@1} message]} {
-    error "balance: extraction failed ($message), see $::build_dir/logs/balance_extract.log"
-  }
-  read_spef -corner $::slow_corner $::build_dir/balance_ss.spef
+  signoff_parasitics balance
 }
 
 proc rise_arrival {pin_name} {
@@ -429,10 +422,19 @@ dict for {name members} $leaf_registers {
       }
     }
   }
-  if {!$short || $low >= $mean + $capture_aim} {
+  # A leaf that also drives fetch-buffer flops, SRAM pins or further clock cells would move them too.
+  set inst [$block findInst $name]
+  set others 0
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal] && ([string match *u_fetch_buffer* [[$iterm getInst] getName]] \
+      || ![[[$iterm getInst] getMaster] isSequential] || [is_gate [[$iterm getInst] getMaster]] \
+      || [[[$iterm getInst] getMaster] getName] eq $sram_master)} {
+      set others 1
+    }
+  }
+  if {!$short || $others || $low >= $mean + $capture_aim} {
     continue
   }
-  set inst [$block findInst $name]
   set best_count 0
   set best_error 1e9
   for {set count 1} {$count <= 3} {incr count} {
