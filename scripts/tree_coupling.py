@@ -24,6 +24,9 @@ def read_spef(path):
             if fields[0] == "*NAME_MAP":
                 section = "names"
                 continue
+            if fields[0] in ("*PORTS", "*POWER_NETS", "*GROUND_NETS", "*DEFINE", "*PDEFINE"):
+                section = None
+                continue
             if section == "names" and fields[0].startswith("*") and len(fields) == 2 and fields[0][1:].isdigit():
                 names[fields[0]] = fields[1].replace("\\", "")
                 continue
