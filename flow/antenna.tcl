@@ -292,7 +292,12 @@ check_placement -verbose
 # The diodes cost the routed repair's last paths about 0.07 ns (r39: -0.001 ns after the balance stage,
 # -0.076 ns after this one), so the repair runs once more on the final wires, by the flow's own hook.
 # Antenna faults of its own routes get diodes, as above.
+# The layout tool's extraction reads the paths from rdr_packet_id about 0.09 ns shorter than the
+# sign-off's (r59), so the last repair sees the redirect and update inputs 0.1 ns later than the
+# constraints give them. The constraints' own delay is set back after it.
+set_input_delay {*}$core_clock -max [expr {6.25 + 0.1}] $redirect_inputs
 source $::env(FINAL_REPAIR_TCL)
+set_input_delay {*}$core_clock -max 6.25 $redirect_inputs
 foreach net $kept_nets {
   $net setDoNotTouch 0
 }
