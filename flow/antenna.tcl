@@ -432,6 +432,101 @@ for {set pass 1} {$pass <= 3 && $kept_worst < 1e-9 * $trim_margin} {incr pass} {
   }
   set kept_worst $worst
 }
+
+# A port path that still misses ends in gates that a larger drive does not speed (r65: two a22o_1 on
+# 5 fF into u_fetch_ctrl.wait_addr_q[4]). Its register alone takes a clkbuf_1 in front of its clock pin
+# where its outputs have the slack to give and its inputs the hold margin at ff, and the change is
+# taken back if the worst slack falls.
+set skew_output_slack 0.35 ;# ns at ss
+set skew_hold_slack 0.15 ;# ns at ff
+if {$kept_worst < 0.0} {
+  set skewed {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [string match *sdlclkp* [[$inst getMaster] getName]] \
+      || [string match *u_fetch_buffer* [$inst getName]] || [[$inst getMaster] getName] eq $sram_master} {
+      continue
+    }
+    set clock_pin ""
+    set output_slack 1e9
+    set hold_slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isClocked]} {
+        set clock_pin $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set output_slack [expr {min($output_slack, [get_property [get_pins $name] slack_max])}]
+      } else {
+        set hold_slack [expr {min($hold_slack, [get_property [get_pins $name] slack_min])}]
+      }
+    }
+    if {$clock_pin eq "" || $output_slack < $skew_output_slack || $hold_slack < $skew_hold_slack} {
+      puts $trim_out [format "%s: left (output slack %.3f ns, hold %.3f ns)" [$inst getName] $output_slack $hold_slack]
+      continue
+    }
+    lappend skewed [list $inst $clock_pin [$clock_pin getNet]]
+  }
+  if {[llength $skewed] > 0} {
+    estimate_parasitics -placement
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    set added {}
+    foreach entry $skewed {
+      lassign $entry inst clock_pin clock_net
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [get_pins [$inst getName]/[[$clock_pin getMTerm] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_skew -net_name port_skew_net
+      lappend added [[$clock_pin getNet] getFirstOutput]
+      puts $trim_out "[$inst getName]: a clkbuf_1 ahead of its clock pin"
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach entry $skewed {
+      lassign $entry inst clock_pin clock_net
+      foreach net [list $clock_net [$clock_pin getNet]] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/antenna_skew_congestion.rpt
+    detailed_route -output_drc $report_dir/route_drc_skew.rpt -verbose 1
+    signoff_parasitics trim_skew
+    set worst [sta::worst_slack_cmd max]
+    puts $trim_out [format "registers: %d moved, setup %.3f ns at ss on the new wires" [llength $skewed] [expr {1e9 * $worst}]]
+    if {$worst < $kept_worst} {
+      estimate_parasitics -placement
+      global_route -start_incremental
+      foreach entry $skewed buffer $added {
+        lassign $entry inst clock_pin clock_net
+        set delay_net [$clock_pin getNet]
+        $clock_pin disconnect
+        [[$buffer getInst] findITerm A] disconnect
+        odb::dbInst_destroy [$buffer getInst]
+        odb::dbNet_destroy $delay_net
+        $clock_pin connect $clock_net
+        if {[$clock_net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$clock_net getWire]
+        }
+      }
+      global_route -end_incremental -congestion_report_file $report_dir/antenna_skew_back_congestion.rpt
+      detailed_route -output_drc $report_dir/route_drc_skew_back.rpt -verbose 1
+      puts $trim_out "registers taken back"
+    }
+  }
+}
 close $trim_out
 foreach net $kept_nets {
   $net setDoNotTouch 0
