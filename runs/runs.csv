@@ -101,3 +101,24 @@ balance on sign-off's extraction in rounds 2 to 4 (spread 0.315; stopped after t
 clean make signoff of the base of release 1.3 (SIGNOFF PASS; clock report fails at ss),w12,signoff,0.009,n/a,0.085,n/a,0,n/a,65%
 clean make signoff of the ECO revision on r47 (SIGNOFF PASS; clock report fails at ss),e19,signoff,0.008,n/a,0.085,n/a,0,n/a,65%
 later tap for a leaf too wide for a delay cell on sign-off's extraction (spread 0.249; setup -0.169 in the flow's final report),r51,final,-0.169,-4.435,0.081,19104,0,436914,n/a
+spacing rule on the upper levels of the reset and test-enable trees (crosstalk estimate 0.67 on one net),r52,final,0.023,0.000,0.076,n/a,0,436914,65%
+fetch-buffer gates copied by column (spread 0.370 on sign-off's extraction),r53,final,-0.165,-4.876,0.076,19456,0,436914,65%
+tree groups held to 500 um (a top net of 2675 um; stopped at the antenna stage),r54,antenna,n/a,n/a,n/a,n/a,n/a,436914,65%
+spacing and repeaters every 400 um without copies (spread 0.331; line buffer 0.55 ns early),r55,final,-0.159,-3.008,0.071,n/a,0,436914,65%
+copies with small columns joined and the balance on sign-off's extraction (spread 0.337),r56,final,-0.138,-2.577,0.073,22678,0,436914,65%
+capture leaves judged on every short end (120 issue-queue leaves moved),r57,final,-0.170,-2.104,0.059,n/a,0,436914,65%
+copies with the balance on sign-off's extraction and capture leaves (spread 0.323),r58,final,0.094,0.000,0.077,19271,0,436914,65%
+whole sign-off of r58 (FAIL: electrical; slack +0.002),w13,signoff,0.002,n/a,0.074,n/a,0,n/a,65%
+repeaters every 300 um and four rounds (spread 0.337),r59,final,0.072,0.000,0.083,19336,0,436914,65%
+whole sign-off of r59 (FAIL: slack and record),w14,signoff,-0.019,n/a,0.074,n/a,0,n/a,65%
+balance on sign-off's extraction without copies (spread 0.295; port paths -0.28 on sign-off's extraction),r60,final,-0.274,-11.496,0.077,20182,0,436914,65%
+r60 with capture leaves aimed 0.3 ns after the mean (spread 0.295),r61,final,-0.265,-9.934,0.066,20182,0,436914,65%
+whole sign-off of r61 (FAIL: slack and record),w15,signoff,-0.128,n/a,0.068,n/a,0,n/a,65%
+trim on sign-off's extraction with the first reference register (no cell taken),r62,final,0.050,0.000,0.083,19336,0,436914,65%
+trim with the constraints read again and capture leaves of registers alone (sign-off's extraction -0.037),r63,final,0.029,0.000,0.082,19336,0,436914,65%
+copies of every clock gate (balance diverged: spread 0.471; stopped after the balance),r64,balance,n/a,n/a,n/a,n/a,0,436914,65%
+last repair with the redirect inputs 0.1 ns late (sign-off's extraction -0.022),r65,final,0.021,0.000,0.081,18187,0,436914,65%
+the same at 0.2 ns (a pass taken back to -0.154),r66,final,-0.186,-0.950,0.081,18187,0,436914,65%
+the same at 0.3 ns (sign-off's extraction -0.023),r67,final,0.002,0.000,0.081,18187,0,436914,65%
+a port register with a delay cell ahead of its clock pin (sign-off's extraction +0.009; spread 0.351),r68,final,0.021,0.000,0.081,18187,0,436914,65%
+whole sign-off of r68 with --record (SIGNOFF PASS ifu),w16,signoff,0.009,n/a,0.074,n/a,0,n/a,65%
