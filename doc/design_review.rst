@@ -971,8 +971,9 @@ specification and the change, which gave rows R1 to R8.
      - serious
      - The tree builder's last level could repeat forever: two buffers more
        than 1,600 um apart make two single groups at every further level.
-     - A level that joins nothing hangs its points on one buffer at the
-       root, and the builder stops with an error after 12 levels.
+     - A level that joins nothing hangs its points on one buffer, and the
+       builder stops with an error after 12 levels. The buffer stood at the
+       root in release 1.3 and stands among its loads in 1.4 (row S3).
      - r43 onward, whose trees end in five levels.
    * - R2
      - serious
@@ -991,17 +992,17 @@ specification and the change, which gave rows R1 to R8.
      - minor
      - Five test-enable buffers each drove one other tree buffer a few um
        away, and the rst_n bypass reached its tree over a detour.
-     - None in the released scripts: the form that passes single points up
-       a level ran on another route (r41) that missed setup by 0.24 ns.
-       Listed.
+     - None in release 1.3: the form that passes single points up a level
+       ran on another route (r41) that missed setup by 0.24 ns. Fixed in
+       release 1.4 (row S4).
      - Tree listing of the clock-tree stage.
    * - R5
      - minor
      - The model charged the inner cells of a delay chain 0.21 ns where the
        ss Liberty gives 0.15 ns, so chains of two or three land early.
-     - None in the released scripts, for the same reason as R4. The last
-       round checks the chain against the latest sink, so an early landing
-       only leaves some spread.
+     - None in the scripts, for the same reason as R4. The last rounds
+       check the chain against the latest sink, so an early landing only
+       leaves some spread. Closed with the measurement of row S4.
      - Balance report (r44: 0.256 ns after round 3).
    * - R6
      - minor
@@ -1020,3 +1021,115 @@ specification and the change, which gave rows R1 to R8.
      - The tree script began with a summary of its steps.
      - Cut to a section label and the hazard.
      - None (style).
+
+SRAM clock spread, port paths and the reset trees
+-------------------------------------------------
+
+Release 1.3 signs off on the command but its clock report fails at ss
+(0.343 ns against 0.3 ns), and the router's crosstalk estimate named the
+top net of the ``rst_n`` tree. Rows S1 to S4 are that pass. The change was
+then read by a reviewer who had only the requirements, the specification
+and the change, which gave rows T1 to T7. Runs and figures are in the run
+record of r52 to r68.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - serious
+     - Each fetch-buffer gate stands mid-channel and drives 156 flops over
+       1,600 um, and its leaves arrive up to 0.23 ns apart (w12). The
+       balance read the layout tool's extraction, 0.19 ns off the
+       sign-off's at some leaves.
+     - Gate copies by column, the balance on the sign-off's extractor and
+       a fourth round. The spread met 0.3 ns only without the copies
+       (0.295 ns, r60, r61), where the port paths missed. Open, with its
+       best figure in ``signoff/pending``.
+     - Clock report of r53 to r65, w13, w14.
+   * - S2
+     - serious
+     - Any change to the tree moved the ``rdr_packet_id`` paths, which had
+       9 ps: r55 put the line buffer 0.55 ns before the mean and missed by
+       0.23 ns. Synthesis sees the 6.25 ns input delay (its estimate meets
+       by 0.073 ns), so the cone has no room for the tree's derates.
+     - Capture leaves moved to 0.1 ns after the mean on port paths alone,
+       gate copies that lower the mean by 0.26 ns, a last repair that sees
+       the redirect inputs 0.1 ns late, a trim on the sign-off's
+       extraction, and a delay cell ahead of the clock pin of a port
+       register that still misses. r68 meets by 0.009 ns (w16). The RTL
+       was not changed.
+     - w13 to w16, r63 to r68.
+   * - S3
+     - serious
+     - The router's crosstalk estimate gave ``rst_n_tree_net_5_115``
+       (1,500 um from a buffer at the root) 0.71 of the supply, enough to
+       reset flops.
+     - Three times the layer spacing on every net above the leaf level of
+       the ``rst_n``, ``preset_n`` and ``scan_mode`` trees, the last buffer
+       among its loads, and repeaters every 300 um. No net is named from
+       r59 on. Released in 1.4 (r68).
+     - Route and antenna logs of r52 to r68, ``scripts/tree_coupling.py``
+       on w12 and w14.
+   * - S4
+     - minor
+     - R4 and R5 stood open.
+     - R4: single points go up a level (r59 on). R5: an inner delay cell
+       takes 0.24 ns on the sign-off's extraction against the model's
+       0.21 ns (r50), which the last rounds bound by never passing the
+       latest sink. Closed with that measurement.
+     - r59 to r68; run record of r36 to r51.
+   * - T1
+     - serious
+     - The capture pass checked only the register sinks of a leaf, but its
+       delay moves every sink, fetch-buffer flops and clock cells included.
+     - A leaf that drives anything but non-fetch-buffer registers is left.
+     - r63 on.
+   * - T2
+     - minor
+     - The trim's result was not held: one pass lost 0.005 ns on the new
+       wires (r62) and was saved.
+     - Passes are compared on the new wires and taken back on a loss, and
+       the router runs up to three more times on violations. Taking a pass
+       back swaps the cells back and routes again, which did not restore
+       the slack in r66 (-0.154 ns); no pass was taken back in r68. Hold is
+       not checked after the trim.
+     - r63 on; hold in the final stage's report and sign-off.
+   * - T3
+     - minor
+     - Repeaters laid along x first from a buffer in a south gap can fall
+       on a south macro and are moved by legalization.
+     - None. Listed.
+     - Tree listing of the clock-tree stage.
+   * - T4
+     - minor
+     - Each far load takes its own repeater chain, so spaced nets run side
+       by side, and the coupling report has no limit. The name map ran
+       into the port section.
+     - The name map ends at the next section. The router's estimate, which
+       names no net from r59 on, is the measure of S3. Chains shared
+       between loads: none. Listed.
+     - r59 on.
+   * - T5
+     - minor
+     - A single load at the leaf level still gets a buffer.
+     - None: a leaf buffer drives its load over up to 150 um. Listed.
+     - Tree listing.
+   * - T6
+     - minor
+     - The layout notes and this table still described the released flow.
+     - The layout notes describe the flow of release 1.4; this section
+       records the round.
+     - This table.
+   * - T7
+     - minor
+     - The extractor that the balance and trim call was outside the stage
+       stamps, and its procedure was written twice.
+     - Its version joins the balance and antenna stamps, and one procedure
+       (``flow/signoff_parasitics.tcl``) serves both.
+     - r63 on.
