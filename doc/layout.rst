@@ -32,7 +32,7 @@ another library name for the fast corner.
 Clock trees
 -----------
 
-``clk`` reaches about 6,950 sinks, 16 of them clock gates, and ``pclk`` 82
+``clk`` reaches about 6,950 sinks, 51 of them clock gates, and ``pclk`` 82
 flops. The root buffer stands next to the ``clk`` pin in the middle south gap,
 and the tree builder runs its trunk along the channel with ``clkbuf_4``,
 ``clkbuf_8`` and ``clkbuf_16``, a ``clkbuf_16`` at the root, skew bounded
@@ -59,12 +59,29 @@ spread by 0.77 ns at ss (w02). ``flow/cts.tcl`` therefore builds them apart:
   reach doubling after three, and the best tap is kept.
 * ``build/ifu/reports/cts_sram_balance.txt`` lists each tap and the error.
 
+Each fetch-buffer block holds words of every bank, so its 156 flops stand
+beside their banks along the whole channel (x = 727 to 2,349 um), while its
+gate stands in the middle. One gate's tree across that length put its
+leaves 0.23 ns apart at ss (w12). Before the tree is built, each of the
+seven fetch-buffer gates is therefore copied once per column of its flops
+(split at the widest gap in x until no column is wider than 300 um), and
+each copy takes the original's clock, enable and test-enable nets and
+stands beside its column. There are six columns to a gate, with 3 to 78
+flops. The copies lower the mean clock arrival by about 0.26 ns (3.896 ns
+at ss on w14 against 4.155 ns on w12), which the input paths gain through
+their derates. They did not lower the spread, which moves to the ungated
+tree and to the smallest copies (run record r52 to r67).
+
 At the clock-tree stage all ten pins come within 0.05 ns of the median (run
 r15). Once routed, the wires load some tree buffers far more than the tree
 builder's estimate, the gated fetch-buffer subtrees spread by up to 0.48 ns
 inside one gate, and the east SRAMs and the refill unit's branch arrive
 0.6 ns after the mean (r18). The balance stage (``flow/balance.tcl``) works on
-the routed database after the routed repair, on arrivals extracted at ss:
+the routed database after the routed repair, on arrivals extracted at ss
+with the sign-off's extractor and rules on a DEF of the design
+(``flow/extract.tcl`` through ``flow/signoff_parasitics.tcl``). The layout
+tool's own extraction put the latest fetch-buffer leaves up to 0.19 ns
+earlier (r50), and the two now agree to 0.001 ns (r58).
 
 * Weak tree buffers: a clock buffer whose output slew is over 0.4 ns with
   four loads or more gets a twin on the same input, placed beside it, which
@@ -81,6 +98,15 @@ the routed database after the routed repair, on arrivals extracted at ss:
   20 ns per pF of the clock input that it drives, and a cell ahead of another
   delay cell 0.21 ns: the cells of one run took 0.17 to 0.38 ns by their
   loads (r37).
+* Capture leaves: before the rounds, a leaf whose registers capture a path
+  from an input port with less than 0.1 ns of setup slack takes delay cells
+  up to 0.1 ns after the mean, within the port target, where every one of
+  its registers has the delay plus 0.15 ns of slack at its outputs. Input
+  delays count from the mean, and the sign-off times the capture clock early
+  and the reference late, so an early capture register loses twice (r55:
+  the line buffer 0.55 ns early, 0.23 ns short). A leaf that also drives
+  fetch-buffer flops, SRAM pins or clock cells is left, since the delay
+  would move them too.
 * Round 1 evens out the leaves behind each fetch-buffer gate, by delay cells
   alone, up to the latest leaf of that gate. Round 2 moves the fetch-buffer
   gates, the SRAM buffers and the ungated leaves that hold fetch-buffer
@@ -91,7 +117,8 @@ the routed database after the routed repair, on arrivals extracted at ss:
   never past the latest sink, since taps were off by up to 0.1 ns, and every
   leaf of registers more than 0.3 ns before the mean, which would capture the
   ports' input paths early (w08). A round starts only while the spread is
-  over 0.27 ns or the port skew over 0.45 ns. Each round is legalized with
+  over 0.27 ns or the port skew over 0.45 ns, and a fourth round repeats the
+  third. Each round is legalized with
   every other cell locked, routed incrementally and extracted again.
 * The routed repair then runs again, because the SRAM clocks moved by up to
   0.4 ns against their address and read paths.
@@ -170,7 +197,18 @@ it. The flow also cures the causes before routing:
   family, with the test enable's constant lifted so that its tree is seen.
 * After the diodes the routed repair runs once more
   (``tools/final_repair.tcl``), with pin swaps allowed and 0.3% of the
-  period kept in hand for the fill, and its own routes get diodes. The
+  period kept in hand for the fill, and its own routes get diodes. It sees
+  the redirect and update inputs 0.1 ns later than their budget, because
+  the layout tool's extraction reads the paths from ``rdr_packet_id`` about
+  0.09 ns shorter than the sign-off's (r59).
+* A trim then works on the sign-off's extraction, with the constraints read
+  again after the parasitics so that the port delays take the sign-off's
+  reference register. Cells of paths short of 0.05 ns take the next drive
+  where the timer shows a gain, in up to three passes that are routed,
+  extracted and taken back on a loss. A port register that still misses
+  takes a ``clkbuf_1`` ahead of its clock pin where its outputs have 0.35 ns
+  and its inputs 0.15 ns of hold at ff (r68: ``u_fetch_ctrl.wait_addr_q[4]``,
+  -0.022 to +0.007 ns). ``build/ifu/reports/trim.txt`` lists each change. The
   diodes had cost the last paths 0.07 ns (r39), and the final extraction
   reads them another 0.037 ns later (r45).
 * The stages from the clock tree on give ``and2_0`` and ``conb_1`` a free
@@ -200,7 +238,17 @@ r35). Each tree is taken down to its root and its loads are grouped by
 position: at most 16 loads within 150 um, then 8 within 400 um, 6 within
 800 um and 4 within 1,600 um, until one buffer is left. Each buffer stands on
 the member nearest its group's centre and is sized from the pins and the
-half perimeter. The last buffer stands at the root. The ``axi_rready``
+half perimeter, and a single point goes up a level without a buffer of its
+own. Above the leaf level a load further than 300 um from its driver takes
+repeaters along the channel, and repeaters carry the signal from the root
+through the south gap to the last buffer, which stands among its loads.
+Every net above the leaf level gets a routing rule of three times the
+layer's spacing (``flow/route.tcl``), which clears the neighbouring track on
+met1 to met4. With the last buffer at the root, the top net of the
+``rst_n`` tree ran 1,500 um and the router's crosstalk estimate gave it 0.71
+of the supply (w12). From r59 on that estimate names no net, and
+``scripts/tree_coupling.py`` lists each tree net's coupled capacitance from
+an extracted SPEF. The ``axi_rready``
 branch stays on the root, the bypass multiplexers are sized to ``mux2_8``,
 and every buffer and net of the trees is kept.
 
@@ -279,8 +327,10 @@ Not checked
 
 * The channel's crossing demand on the routed layout; it is measured at
   placement (record r11).
-* The balance stage's figures are on the flow's extraction, which read the
-  spread 0.04 ns lower than sign-off's parasitics in r20 to r23.
+* The trim checks no hold after its swaps. Hold is read in the final stage
+  on the flow's extraction and by the sign-off.
+* The routing rule of the tree nets is held by the router alone: the
+  sign-off's routing check holds those nets to the LEF's spacing.
 
 Functional ECO
 --------------
