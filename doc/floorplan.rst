@@ -213,14 +213,15 @@ Checked on the routed layout
 ----------------------------
 
 The items that the floorplan could not settle were checked on the routed
-base of release 1.2 (run w06, ``SIGNOFF PASS``) and again on that of
-release 1.3 (run w11, on the same floorplan): the static IR drop (0.035%
+base of release 1.2 (run w06, ``SIGNOFF PASS``) and again on those of
+releases 1.3 and 1.4 (runs w11 and w16, on the same floorplan): the static
+IR drop (0.035%
 against 3%, an estimate), routing of the corridors and the macro pins with
 no router violation and no antenna net at the SRAM inputs, and the clock
 arrival at the SRAMs' ``clk0`` pins against the fetch-buffer flops (within
-0.293 ns at ss on w06, by ``make clock-report``, and 0.343 ns on w11, which
-is open). The channel's crossing demand is measured at placement only (74%
-at the hottest cut for release 1.2, record r11, and 65% for release 1.3,
+0.293 ns at ss on w06, by ``make clock-report``, 0.343 ns on w11 and
+0.351 ns on w16, which is open). The channel's crossing demand is measured at placement only (74%
+at the hottest cut for release 1.2, record r11, and 65% for releases 1.3 and 1.4,
 whose placement holds the channel beyond the east gap at 55% density while
 global placement runs, record r31 to r35).
 

@@ -294,33 +294,33 @@ crossing.
 Results
 -------
 
-The RTL of release 1.3 routes with these scripts as run r47, and its whole
-sign-off is run w11, which passes every check of the sign-off command but
-the record of figures, since brought up to date. The figures are
-sign-off's, on the extracted layout, at the slow and fast corners:
+The RTL of release 1.3 routes with these scripts as run r68, the base of
+release 1.4, and its whole sign-off is run w16. The figures are sign-off's,
+on the extracted layout, at the slow and fast corners:
 
 ================================ ==================== ====================
 figure                           ss_100C_1v60         ff_n40C_1v95
 ================================ ==================== ====================
 setup WNS, func                  +0.009 ns            met
-hold WNS                         met                  +0.085 ns
-``clk`` arrival at the sinks     3.686 to 4.726 ns    1.331 to 1.696 ns
-``pclk`` arrival at the sinks    0.675 to 0.765 ns    0.261 to 0.298 ns
-SRAM to fetch-buffer spread      0.343 ns (open)      0.150 ns
-port skew at the port registers  0.346 ns             met
+hold WNS                         met                  +0.076 ns
+mean ``clk`` arrival             3.896 ns             1.407 ns
+mean ``pclk`` arrival            0.727 ns             0.281 ns
+SRAM to fetch-buffer spread      0.351 ns (open)      0.121 ns
+port skew at the port registers  0.345 ns             met
 ================================ ==================== ====================
 
-* The spread is 0.228 ns at tt. At ss it misses the 0.3 ns limit by
-  0.043 ns, because the balance stage reads the layout tool's own
-  extraction, on which the same tree spreads by 0.256 ns (run record r36 to
-  r51). The half-cycle paths meet setup and hold.
-* The clock slew at tt is 118.7 ps at worst, against 150 ps.
+* The spread is 0.196 ns at tt. At ss it misses the 0.3 ns limit by
+  0.051 ns: with the gate copies the spread moves to the ungated tree and
+  to the smallest copies (run record r52 to r68). The half-cycle paths meet
+  setup and hold.
+* The clock slew at tt is 111.1 ps at worst, against 150 ps.
 * The router leaves 0 violations. Sign-off's antenna check finds no net, and
   no pin is over the 0.75 ns slew limit.
-* DRC, LVS, equivalence, gate-level simulation, power (94.0 mW) and IR drop
+* DRC, LVS, equivalence, gate-level simulation, power (94.8 mW) and IR drop
   (0.035%) pass; the last two are estimates.
-* From synthesis to the GDS the flow takes about 10 minutes on 8 threads,
-  and a whole sign-off run about 20 minutes.
+* From synthesis to the GDS the flow takes about 30 minutes on 8 threads,
+  of which the extractions of the balance and the trim take about ten, and
+  a whole sign-off run about 17 minutes.
 
 Not checked
 -----------

@@ -49,6 +49,9 @@ e14, ECO revision on r35, at ss                 +0.275 ns
 r47, issue selecting last, base of w11 and      +0.935 ns
 release 1.3, at ss
 e18, ECO revision on r47 (root form), at ss     +0.936 ns
+r68, release 1.4 (same RTL, new clock tree), at +1.165 ns
+ss
+e20, ECO revision on r68, at ss                 +1.168 ns
 =============================================== ===============
 
 The ECO revision's two-credit rule puts the packet's loop-end bit into the
@@ -201,3 +204,9 @@ The third round of the earlier table is replaced by the first row: the
 comparison now needs no arithmetic on the late input, and the issue queue's
 discard compare keeps its ids as before.
 
+
+Release 1.4 keeps this RTL and builds a new clock tree and new reset trees
+on the same placement. The loop then reads +1.165 ns on the base (r68) and
++1.168 ns on the ECO revision (e20), on their sign-off's extraction at ss:
+the gate copies moved the loop's registers 0.26 ns earlier on average, but
+the loop's launch and capture moved together (run record r52 to r68).
