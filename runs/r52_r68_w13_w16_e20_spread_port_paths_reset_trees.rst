@@ -61,6 +61,8 @@ r60       no copies, as r59                        0.295   0.199   0.134
 r61       as r60, capture aim 0.3 ns               0.295   0.198   0.134
 r63       as r59, one extraction procedure         0.353   0.193   0.120
 r64       copies of every clock gate               0.471   n/a     n/a
+r68 (w16) as r63, with the trim and a delayed port    0.351   0.196   0.121
+          register
 ========= ======================================== ======= ======= =======
 
 The copies did not lower the spread. With them, the spread moves from the
@@ -83,6 +85,7 @@ run       setup ss          setup ff          hold ss           hold ff
 w12       +0.191 ns         +3.537 ns         +6.559 ns         +6.542 ns
 r59       +0.090 ns         +3.501 ns         +6.923 ns         +6.659 ns
 r60       +0.023 ns         +3.480 ns         +6.678 ns         +6.587 ns
+r68 (w16) +0.055 ns         +3.515 ns         +6.880 ns         +6.647 ns
 ========= ================= ================= ================= =================
 
 In each the worst setup path starts at the tag SRAM (``u_tag`` ``dout0[6]``,
