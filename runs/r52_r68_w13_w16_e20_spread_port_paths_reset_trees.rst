@@ -61,8 +61,7 @@ r60       no copies, as r59                        0.295   0.199   0.134
 r61       as r60, capture aim 0.3 ns               0.295   0.198   0.134
 r63       as r59, one extraction procedure         0.353   0.193   0.120
 r64       copies of every clock gate               0.471   n/a     n/a
-r68 (w16) as r63, with the trim and a delayed port    0.351   0.196   0.121
-          register
+r68 (w16) as r63, trim, a delayed port register    0.351   0.196   0.121
 ========= ======================================== ======= ======= =======
 
 The copies did not lower the spread. With them, the spread moves from the
