@@ -145,7 +145,7 @@ macros' met4 rings connect up to met5 straps over the whole block, which are
 its supply pins and join the chip's met5 power.
 
 ======= ====== ============== ========= ============================
-net     layer  width          pitch     straps (run w11)
+net     layer  width          pitch     straps (run w16)
 ======= ====== ============== ========= ============================
 vccd1   met5   1.6 um         27.2 um   39
 vssd1   met5   1.6 um         27.2 um   39
@@ -160,9 +160,9 @@ The specification holds the static drop on each rail within 3% of the
 of the chip's grid and of the block's own grid add, so the 3% is shared
 between the two levels.
 
-Sign-off run w11 (release 1.3) gave a worst drop of 0.605 mV (0.034%) on
-``vccd1`` and 0.636 mV (0.035%) on ``vssd1`` at 94.0 mW (w06 of release 1.2
-gave the same drops at 92.6 mW), with each net fed as an ideal supply over
+Sign-off run w16 (release 1.4) gave a worst drop of 0.605 mV (0.034%) on
+``vccd1`` and 0.636 mV (0.035%) on ``vssd1`` at 94.8 mW (w11 of release 1.3
+and w06 of release 1.2 gave the same drops at 94.0 and 92.6 mW), with each net fed as an ideal supply over
 its met5 pin shapes, which
 are the straps over their whole length. Both figures are estimates, because
 the SRAM power rests on their typical-only view and 4 mW for each macro. The
@@ -173,13 +173,13 @@ For that figure to hold, the chip must provide:
 
 * A connection to every met5 strap of both nets. A strap left unconnected
   still reaches the others through the met4 straps and macro rings, but its
-  cells then draw through the block grid and the drop is larger than w11's.
+  cells then draw through the block grid and the drop is larger than w16's.
 * The supply along each strap's length. The kit has no metal above met5, so
   the chip can only meet the straps at their ends on the east and west edges,
   where each must continue into the chip's met5 or met4 ring. Fed from both
   ends only, a strap adds its own drop, about 8 mV (0.44%) at its middle by
   hand estimate: 47.9 ohms over its length (0.0285 ohm per square) and
-  1.3 mA per strap (52 mA over 39 straps), with uniform load, gives I R / 8. This is not in w11's
+  1.3 mA per strap (52 mA over 39 straps), with uniform load, gives I R / 8. This is not in w16's
   figure, and no run has fed the straps at their ends only. Counted against
   the chip, it leaves about 2.5% for the chip's grid from its supply to the
   strap ends.
@@ -227,14 +227,14 @@ Clock latency
 -------------
 
 The chip's clock tree must allow for the block's insertion delay. The
-arrivals at the registers and SRAM clock pins of the base (run w11, on
-sign-off's parasitics, SRAMs on their typical view):
+arrivals at the registers and SRAM clock pins of the base (run w17, on
+sign-off's parasitics, SRAMs on their typical view), in ns:
 
 ====== ============== =============== ===============
 clock  ss_100C_1v60   tt_025C_1v80    ff_n40C_1v95
 ====== ============== =============== ===============
-clk    3.69 to 4.73   2.03 to 2.60    1.33 to 1.70
-pclk   0.68 to 0.77   0.38 to 0.44    0.26 to 0.30
+clk    3.44 to 4.50   1.89 to 2.48    1.25 to 1.62
+pclk   0.68 to 0.78   0.39 to 0.44    0.26 to 0.30
 ====== ============== =============== ===============
 
 The port budgets are counted from the mean arrival at the registers, as the
@@ -262,7 +262,17 @@ timing model at each corner and the SDC of each mode (``func``, ``shift``).
 Every view that carries SRAM timing or power rests on the SRAMs' typical
 view and is an estimate.
 
-Release 1.3 hands over a new base, in which the aligner's issue is one net
+Release 1.4 hands over a new layout of the same RTL (run r68) and the ECO
+revision on it (run e20). The die, pins, macro places and grid are those of
+release 1.3. The netlist, the timing views and the SPEF are new: the
+netlist holds six copies of each fetch-buffer clock gate, and the mean
+clock arrival at the registers is 0.26 ns earlier at ss (3.896 ns). Both
+revisions pass every check of the sign-off command (w16, e20, and the
+clean runs w17, e21). The SRAM
+clock pins spread by 0.351 ns against the fetch-buffer flops at ss, over
+the project's 0.3 ns, with the half-cycle paths met; that item is open.
+
+Release 1.3 handed over a new base, in which the aligner's issue is one net
 formed last (run r47), and the ECO revision on it (run e18). The die, pins,
 macro places and grid are those of release 1.2, so the block's footprint,
 pin plan and supply straps are unchanged. The netlist, the timing views

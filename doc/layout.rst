@@ -318,9 +318,8 @@ port skew at the port registers  0.345 ns             met
   no pin is over the 0.75 ns slew limit.
 * DRC, LVS, equivalence, gate-level simulation, power (94.8 mW) and IR drop
   (0.035%) pass; the last two are estimates.
-* From synthesis to the GDS the flow takes about 30 minutes on 8 threads,
-  of which the extractions of the balance and the trim take about ten, and
-  a whole sign-off run about 17 minutes.
+* From synthesis to the GDS the flow takes about 16 minutes on 8 threads,
+  and a whole sign-off run about 17 minutes (w17).
 
 Not checked
 -----------

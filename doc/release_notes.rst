@@ -11,6 +11,31 @@ netlist, SPEF per corner and SDC by mode) to ``build/ifu/handoff`` and
 one by one with pinned thread counts, and one clean ``make signoff`` from a
 fresh checkout repeats them.
 
+Release 1.4
+-----------
+
+* Base: layout r68, the flow of commit ``d6a50fe`` on the RTL of
+  release 1.3. The fetch-buffer clock gates are copied by column of their
+  flops, which lowers the mean clock arrival by 0.26 ns, the balance reads
+  the sign-off's extraction, the paths from ``rdr_packet_id`` close at ss
+  (+0.009 ns), and the upper levels of the reset and test-enable trees are
+  repeated and spaced so that the router's crosstalk estimate names no
+  net. Run w16 gave ``SIGNOFF PASS ifu`` (29 passed, with ``--record``).
+  The project's clock report fails at ss (0.351 ns against 0.3 ns), so the
+  base is not signed off by the project's own rule; the half-cycle paths
+  meet setup and hold.
+* ECO revision: run e20 on r68, the rule at the issue's root as in 1.3,
+  ``SIGNOFF PASS ifu_eco`` (30 passed, with ``--record``), setup +0.009 ns,
+  14 cells added and none moved.
+* A clean ``make signoff`` of commit ``d6a50fe`` rebuilt the final DEFs of
+  r68 and e20 byte for byte in 57 minutes and gave ``SIGNOFF PASS ifu`` (30
+  passed, run w17) and ``SIGNOFF PASS ifu_eco`` (31 passed, run e21). The
+  floorplan check, scan shift and four-state reset check passed on both
+  layouts. The clock report failed at ss on both (0.351 and 0.356 ns), so
+  the make target ended with an error, as it must while that item is open.
+* The netlist holds 42 fetch-buffer clock gates where the RTL has seven;
+  each copy takes the clock, enable and test enable of its original.
+
 Release 1.3
 -----------
 

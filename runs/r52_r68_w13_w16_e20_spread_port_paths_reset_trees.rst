@@ -219,8 +219,37 @@ w15 (r61) SIGNOFF FAIL: slack (-0.128 ns, 31 ends from ``rdr_packet_id``)
           and record; the clock report's spread is 0.295 ns at ss
 w16 (r68) SIGNOFF PASS ifu (29 passed), run with ``--record``, which wrote
           the figures of ``runs/signoff.csv``; setup +0.009 ns at ss, hold
-          +0.074 ns at ff
+          +0.076 ns at ff
 ========= =================================================================
+
+ECO revision and clean sign-off (e20, w17, e21)
+-----------------------------------------------
+
+The ECO stage built the revision on r68 by its script, unchanged: the rule
+at the issue's root, 14 cells added and none moved, the credit return
+register on a spare flop 22.3 um away, and its frozen exceptions (the
+credit flops, the credit return register and the spare cells) matched by
+name. Its whole sign-off with ``--record`` gave ``SIGNOFF PASS ifu_eco``
+(30 passed, e20), setup +0.009 ns at ss, hold +0.076 ns at ff and the
+five-packet loop at 714 packets per 1,000 cycles.
+
+A clean ``make signoff`` of commit ``d6a50fe`` from a fresh clone, with an
+empty HOME, took 57 minutes:
+
+================================ ======================== ========================
+item                             base (w17)               ECO revision (e21)
+================================ ======================== ========================
+final DEF                        r68's, byte for byte     e20's, byte for byte
+sign-off command                 SIGNOFF PASS, 30 passed  SIGNOFF PASS, 31 passed
+setup at ss / hold at ff         +0.009 / +0.076 ns       +0.009 / +0.076 ns
+floorplan check                  13 of 13                 13 of 13
+scan shift                       8 of 8 chains            8 of 8 chains
+reset check and power-up proof   pass                     pass
+clock report at ss / tt / ff     0.351 / 0.196 / 0.121    0.356 / 0.196 / 0.119
+                                 ns, fails at ss          ns, fails at ss
+================================ ======================== ========================
+
+The make target ends with an error because the clock report fails.
 
 Outcome
 -------

@@ -121,4 +121,7 @@ last repair with the redirect inputs 0.1 ns late (sign-off's extraction -0.022),
 the same at 0.2 ns (a pass taken back to -0.154),r66,final,-0.186,-0.950,0.081,18187,0,436914,65%
 the same at 0.3 ns (sign-off's extraction -0.023),r67,final,0.002,0.000,0.081,18187,0,436914,65%
 a port register with a delay cell ahead of its clock pin (sign-off's extraction +0.009; spread 0.351),r68,final,0.021,0.000,0.081,18187,0,436914,65%
-whole sign-off of r68 with --record (SIGNOFF PASS ifu),w16,signoff,0.009,n/a,0.074,n/a,0,n/a,65%
+whole sign-off of r68 with --record (SIGNOFF PASS ifu),w16,signoff,0.009,n/a,0.076,n/a,0,n/a,65%
+ECO revision on r68 with its whole sign-off and --record (SIGNOFF PASS ifu_eco),e20,signoff,0.009,n/a,0.076,n/a,0,n/a,65%
+clean make signoff of the base of release 1.4 (SIGNOFF PASS; clock report fails at ss),w17,signoff,0.009,n/a,0.076,n/a,0,n/a,65%
+clean make signoff of the ECO revision on r68 (SIGNOFF PASS; clock report fails at ss),e21,signoff,0.009,n/a,0.076,n/a,0,n/a,65%
