@@ -189,3 +189,34 @@ rst_n with credits out                      the count returns to 3 and the retur
 
 The specification's section "Revision for the next dispatcher stepping"
 gives the cycle rules, what each dispatcher stepping needs, and the rates.
+
+Metal revisions
+---------------
+
+The metal revisions of release 1.5, one made on each revision above, keep
+every port and register. They differ only for a prefetch line that returns
+SLVERR or DECERR, and these entries read as follows in both. The prefetch
+beat is in cycle r, and m is the lookup cycle of a miss.
+
+=========================================== ==================================================
+entry                                       metal revisions
+=========================================== ==================================================
+prefetch beat with an error response and    the line is dropped, neither installed nor held,
+no block waiting at the end of r            and the prefetch buffer is empty from r+1
+miss on a line dropped after an error       a demand read on ARID 0, presented from m+2 at
+prefetch                                    the earliest; its response decides
+prefetch beat with an error response and    the block takes zeros and the error flag in r+1;
+a block waiting at the end of r             no second read, as in release 1.4
+redirect and refill                         the read completes; a demand line is installed,
+                                            a prefetch line held unless it is dropped; a
+                                            discarded waiting block takes no data
+redirect that discards the block waiting    in r or earlier the line is dropped; in r+1
+for an error prefetch                       or later it is taken as in release 1.4, and
+                                            nothing is held
+error prefetch beat in cycle r and a miss   lookup in r: the miss waits and takes the error;
+on that line                                lookup in r+1: a demand read on ARID 0
+rst_n with a prefetch outstanding           forgotten, as in release 1.4; the next miss on
+                                            the line makes a demand read on ARID 0
+=========================================== ==================================================
+
+The specification's section "Metal revisions" gives the cycles of each case.

@@ -334,8 +334,9 @@ A miss registered at the end of cycle m, for line L of block X:
    pointer goes back to its address. A redirect in m+1 that discards X lets
    stage A fetch its target in m+1.
 The cases below are decided in cycle m from the state at the start of m. A
-prefetch beat registered at the end of m-1 counts as held, and one arriving in
-m as outstanding.
+prefetch beat registered at the end of m-1 counts as held (in the metal
+revisions only one without an error response), and one arriving in m as
+outstanding.
 
 2. If the prefetch buffer holds L, the line is installed (unless it carries an
    error) and written into X in cycle m+1 from the buffer's data, and the
@@ -378,7 +379,8 @@ ID. In cycle r+1:
   installed.
 * A line with an error response (SLVERR or DECERR) is never installed and takes
   no SRAM cycle. A waiting block is filled with zeros and its error flag, and a
-  prefetch line with no block waiting is held with its error flag.
+  prefetch line with no block waiting is held with its error flag. The metal
+  revisions drop such a prefetch line instead (section "Metal revisions").
 
 The waiting block leaves the waiting state at the end of cycle r+1, so stage A
 resumes in cycle r+2. A lookup made in the cycle that installs its own line is
@@ -387,7 +389,8 @@ installed a second time.
 
 Outstanding reads always complete. A registered miss always makes its
 requests, and a redirect that discards the waiting block leaves the read in
-flight. A demand line is still installed, and a prefetch line is then held.
+flight. A demand line is still installed, and a prefetch line is then held,
+unless the metal revisions drop it for an error response.
 When a lookup hit and an install touch one set in one cycle, the install's LRU
 update wins, and the install's way is the LRU bit at the start of the cycle.
 
@@ -790,3 +793,139 @@ The testbench's workload run measures the straight-line window, the loops,
 the five-packet loop and the random mix on the ECO revision and prints them as
 figures, and holds the five-packet loop to 714 packets/kcycle. The ECO
 revision notes give the figures beside those of the base.
+
+Metal revisions
+---------------
+
+Release 1.5 ships each revision of release 1.4 again with one functional fix,
+made in the metal layers only. The base metal revision is the base revision
+with the fix, and the ECO metal revision is the ECO revision with it. The two
+revisions of release 1.4 stay as they are. A metal revision keeps every port,
+register and cycle of the revision it is made on, apart from the cases below,
+and the ECO metal revision keeps the credit rules of the ECO revision. The
+``ID`` register reads the same in all four, so software cannot tell a metal
+revision from the register map.
+
+A prefetch is speculative, and a line that returns an error to it may be
+readable by the time a demand reaches it, for example while program memory
+is still being loaded or before a region is mapped. The metal revisions
+therefore never hold a prefetch line that returns SLVERR or DECERR
+(``axi_rresp[1]`` set). A block that waits for the line at the end of the
+beat cycle r takes the error in r+1, as before. With no such block the line
+is dropped. It is neither installed nor held, it fills no block, and the
+prefetch buffer is empty from r+1. A later miss on that line then makes its
+own demand read.
+
+=============================== ============================ ============================
+prefetch beat in cycle r        base and ECO revisions       metal revisions
+=============================== ============================ ============================
+OKAY or EXOKAY, no block        held, not installed          held, not installed
+waiting
+OKAY or EXOKAY, a block         installed and written into   installed and written into
+waiting                         the block in r+1             the block in r+1
+error, a block waiting at the   block filled with zeros and  block filled with zeros and
+end of r                        its error flag in r+1        its error flag in r+1
+error, no block waiting         held with its error flag     dropped, buffer empty from
+                                                             r+1
+error, the waiting block        held for a lookup in r+1,    dropped, buffer empty from
+discarded in r                  empty from r+2               r+1
+later miss on the line of an    case 2 while the line is     case 5, demand read on
+error beat that no block took   held, the block takes the    ARID 0, whose response
+                                error in m+1                 decides
+=============================== ============================ ============================
+
+A block waits for the prefetch at the end of cycle r when it was waiting for
+it at the start of r and is not discarded in r, or when its lookup in r
+misses on the line, because a beat arriving in the lookup cycle counts as
+outstanding. A block that a redirect discards in r, or that the switch
+releases in r, no longer waits and takes no data.
+
+Below, L is the prefetched line, r the cycle of its error beat on ID 1, X the
+block of a miss on L and m the lookup cycle of that miss. The miss cases are
+those of the section "Refill and prefetch".
+
+Dropped line and a later miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No block waits, so the line is dropped in r. A miss on L with m of r+1 or
+later finds the buffer empty and no read of L outstanding, and takes case 5.
+Its demand request is pending from the end of m, its AR (ARID 0, address L)
+is presented from cycle m+2, or after an outstanding demand read returns,
+and a prefetch of L+1 is requested as usual. The demand beat, in cycle d,
+decides in d+1. With OKAY or EXOKAY the line is installed and written into
+X. With an error X is filled with zeros and its error flag, and the packet
+that reads it is an error packet. L has then been read twice, once on each
+ID and never on both at once.
+
+The base and ECO revisions hold the line instead, until a prefetch AR
+empties the buffer. A miss on L while the line is held takes case 2, so X is
+filled with zeros and its error flag in m+1, and L is read once.
+
+Because the buffer no longer holds L, a miss on L-1 after r requests a
+prefetch of L again in the metal revisions, where the base and ECO revisions
+request none while they hold the error line. A later miss on L can then find
+that prefetch outstanding or held and take case 3 or case 2.
+
+Error prefetch that a block waits for
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+X waited for the prefetch at the start of r and is not discarded in r, or its
+miss registers at the end of r. In r+1 X is filled with zeros and its error
+flag, and nothing is installed or held. X leaves the waiting state at the end
+of r+1, so stage A resumes in r+2, and the packet that reads X is an error
+packet. No second read of L is made. This is the same in every revision.
+
+Redirect that discards the waiting block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+X waits for the prefetch of L and a redirect discards it. For the line to
+count as not waited for, the redirect must fall in cycle r or earlier.
+
+* Redirect in r-1 or earlier: no block waits at the start of r. The line is
+  dropped, unless another block misses on L with its lookup in r or earlier
+  and waits for it, as in the section below. A miss on L in r+1 or later
+  makes a demand read as above. The base and ECO revisions hold the line
+  with its error flag, so a miss on L in r+1 takes case 2 and the error.
+* Redirect in r: X no longer waits at the end of r and takes no data, so the
+  line is dropped. A lookup of L in r+1, for a target block fetched in r,
+  takes case 5, and its demand AR on ARID 0 is presented from r+3 at the
+  earliest. The base and ECO revisions count X as waiting, because it waited
+  at the start of r. They hold the line for that lookup, which takes case 2
+  and the error in r+2 without a second read, and empty the buffer at the
+  end of r+1. A miss on L with m of r+2 or later makes a demand read in
+  every revision.
+* Redirect in r+1 or later: X was waiting at the end of r, and the line is
+  taken in r+1 as in the section above. A block discarded in r+1 takes no
+  data. Nothing is held, so a lookup of L in r+2 or later makes a demand
+  read. This is the same in every revision.
+
+Note that X's own miss requested a prefetch of L+1 (case 6) when
+``CTRL.prefetch_en`` is set and the demand ID was not reading L+1. That
+request waits for ID 1, and its AR is loaded at the end of r+1 at the
+earliest, which empties a held line. The base and ECO revisions then hold
+the error line only until that load, so after a redirect in r-1 they differ
+from the metal revisions for a miss on L in r+1, and for a later miss only
+while the line is still held.
+
+Miss in the beat cycle or the cycle after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block whose lookup is in cycle r and misses on L finds the read
+outstanding (case 3), and its miss registers at the end of r, so it waits and
+takes the error. It is filled with zeros and its error flag in r+1, and L is
+read once. This is the same in every revision.
+
+A block whose lookup is in cycle r+1 comes after the beat. The metal
+revisions have dropped the line, so the miss takes case 5. A demand request
+for L is pending from the end of r+1, its AR on ARID 0 is presented from
+r+3 at the earliest, and its response decides as above. The base and ECO
+revisions count the line as held, so that miss takes case 2 and X is filled
+with zeros and its error flag in r+2, without a second read.
+
+Reset with the prefetch outstanding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` is also the AXI4 port's ARESETn, so the slave forgets the read and
+returns no beat for it. The prefetch buffer is empty after the reset, and the
+first miss on L after the sweep makes a demand read on ARID 0 (case 5). This
+is the same in every revision.
