@@ -203,8 +203,9 @@ entry                                       metal revisions
 =========================================== ==================================================
 prefetch beat with an error response and    the line is dropped, neither installed nor held,
 no block waiting at the end of r            and the prefetch buffer is empty from r+1
-miss on a line dropped after an error       a demand read on ARID 0, presented from m+2 at
-prefetch                                    the earliest; its response decides
+first miss on a line dropped after an       a demand read on ARID 0, presented from m+2 at
+error prefetch, with no read or request of  the earliest; its response decides; later misses
+the line in flight                          follow the refill cases
 prefetch beat with an error response and    the block takes zeros and the error flag in r+1;
 a block waiting at the end of r             no second read, as in release 1.4
 redirect and refill                         the read completes; a demand line is installed,
@@ -212,11 +213,13 @@ redirect and refill                         the read completes; a demand line is
                                             discarded waiting block takes no data
 redirect that discards the block waiting    in r or earlier the line is dropped; in r+1
 for an error prefetch                       or later it is taken as in release 1.4, and
-                                            nothing is held
+                                            nothing is held; for an OKAY line a block
+                                            discarded in r still takes the install in
+                                            r+1, as in release 1.4
 error prefetch beat in cycle r and a miss   lookup in r: the miss waits and takes the error;
 on that line                                lookup in r+1: a demand read on ARID 0
-rst_n with a prefetch outstanding           forgotten, as in release 1.4; the next miss on
-                                            the line makes a demand read on ARID 0
+rst_n with a prefetch outstanding           forgotten, as in release 1.4; the prefetch
+                                            buffer is empty after the reset
 =========================================== ==================================================
 
 The specification's section "Metal revisions" gives the cycles of each case.

@@ -829,16 +829,23 @@ error, no block waiting         held with its error flag     dropped, buffer emp
                                                              r+1
 error, the waiting block        held for a lookup in r+1,    dropped, buffer empty from
 discarded in r                  empty from r+2               r+1
-later miss on the line of an    case 2 while the line is     case 5, demand read on
-error beat that no block took   held, the block takes the    ARID 0, whose response
-                                error in m+1                 decides
+first later miss on the line    case 2 while the line is     case 5 when no read or
+of an error beat that no block  held, the block takes the    request of the line is in
+took                            error in m+1                 flight, demand read on
+                                                             ARID 0, whose response
+                                                             decides
 =============================== ============================ ============================
 
-A block waits for the prefetch at the end of cycle r when it was waiting for
-it at the start of r and is not discarded in r, or when its lookup in r
-misses on the line, because a beat arriving in the lookup cycle counts as
-outstanding. A block that a redirect discards in r, or that the switch
-releases in r, no longer waits and takes no data.
+For an error beat, a block waits for the prefetch at the end of cycle r when
+it was waiting for it at the start of r and is not discarded in r, or when
+its lookup in r misses on the line, because a beat arriving in the lookup
+cycle counts as outstanding. A block that a redirect discards in r, or that
+the switch releases in r, no longer waits and takes no data. The metal
+revisions hold no error line in either case, so this only decides whether a
+block is filled. An OKAY or EXOKAY beat is treated as in release 1.4 in every
+revision. A block that waited at the start of r counts as waiting for it even
+when it is discarded or released in r, so the line is installed in r+1 and
+stage A fetches nothing in that cycle.
 
 Below, L is the prefetched line, r the cycle of its error beat on ID 1, X the
 block of a miss on L and m the lookup cycle of that miss. The miss cases are
@@ -847,10 +854,12 @@ those of the section "Refill and prefetch".
 Dropped line and a later miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No block waits, so the line is dropped in r. A miss on L with m of r+1 or
-later finds the buffer empty and no read of L outstanding, and takes case 5.
-Its demand request is pending from the end of m, its AR (ARID 0, address L)
-is presented from cycle m+2, or after an outstanding demand read returns,
+No block waits, so the line is dropped in r. The first miss on L after r
+that finds no read or request of L outstanding, pending or held takes case 5.
+Later misses, and misses that find a new prefetch or a demand request of L,
+follow cases 2 to 4. A case 5 demand request is pending from the end of m.
+Its AR (ARID 0, address L) follows the AR register rule of the section
+"Refill and prefetch", so it is presented from cycle m+2 at the earliest,
 and a prefetch of L+1 is requested as usual. The demand beat, in cycle d,
 decides in d+1. With OKAY or EXOKAY the line is installed and written into
 X. With an error X is filled with zeros and its error flag, and the packet
@@ -926,6 +935,6 @@ Reset with the prefetch outstanding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` is also the AXI4 port's ARESETn, so the slave forgets the read and
-returns no beat for it. The prefetch buffer is empty after the reset, and the
-first miss on L after the sweep makes a demand read on ARID 0 (case 5). This
-is the same in every revision.
+returns no beat for it. The prefetch buffer is empty after the reset, and
+later misses on L follow cases 2 to 5 as after any reset. This is the same in
+every revision.
