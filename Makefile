@@ -11,6 +11,7 @@ include ci.mk
 include eco/source.mk
 -include eco/bench.mk
 -include eco/layout.mk
+-include eco/metal.mk
 include signoff.mk
 
 .PHONY: help
