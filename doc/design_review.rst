@@ -1133,3 +1133,85 @@ record of r52 to r68.
      - Its version joins the balance and antenna stamps, and one procedure
        (``flow/signoff_parasitics.tcl``) serves both.
      - r63 on.
+
+Metal revisions
+---------------
+
+The metal-only change of release 1.5 (an error prefetch line is never held)
+was specified first and then read by a reviewer who had only the
+requirements, the specification and the change, which gave rows V1 to V4.
+Rows U1 to U3 come from the runs. Runs and figures are in the run record
+of m01 to m04 and w18 to w20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - U1
+     - serious
+     - The nearest idle spare of any function stands 296 um from the
+       refill logic that the change joins. Routed, its one new net carries
+       85 fF, and the spare's ``or2_1`` slews 1.32 ns against 0.75 ns. No
+       spare type of the plan reaches 0.75 ns above 61 fF.
+     - None within the plan: the base layers are not changed. Neither
+       metal revision is released. The layout notes give what the next
+       spare plan needs (a group within about 100 um of the refill unit,
+       or drive-4 spares).
+     - m01 to m04; ``electrical`` in w18 and w19; ``make metal-checks``.
+   * - U2
+     - minor
+     - The tree's wires are held, but the new ``input17690`` branch
+       couples 3 fF onto the clock root net, so every ``clk`` arrival at ss
+       moves by 6 ps and the spread by 1 ps.
+     - None: the route holds every other wire but keeps no distance from
+       the trees. Listed for the next spare plan.
+     - Clock report of m04.
+   * - U3
+     - minor
+     - The project's own proof ends without an answer (exit 2) on a final
+       netlist, because the column copies of the fetch-buffer clock gates
+       have no partner in the RTL. The same holds for r68.
+     - None. The sign-off's ``equiv`` and ``rtl`` checks prove the metal
+       netlists. Listed.
+     - ``make metal-equiv``; w18.
+   * - V1
+     - serious
+     - With an OKAY beat in r and the waiting block discarded in r, the
+       metal section's definition of waiting (not discarded in r) would
+       hold the line, where the base installs it in r+1 and stage A
+       fetches nothing in that cycle.
+     - The definition is limited to error beats. OKAY beats are treated as
+       in release 1.4 in every revision, and a block that waited at the
+       start of r still takes the install.
+     - Random runs against the model; the RTL patch touches error beats
+       only.
+   * - V2
+     - serious
+     - After a dropped line, a miss on L-1 prefetches L again, and a miss
+       on L whose first miss was discarded finds a pending demand request.
+       The text claimed case 5 for every later miss.
+     - Only the first miss that finds no read or request of L in flight
+       takes case 5, and later misses follow cases 2 to 4, in the metal
+       section and the interface.
+     - Directed case "discarded in r-1, later miss" and the random runs.
+   * - V3
+     - serious
+     - After ``rst_n`` with a prefetch outstanding, the first miss on L
+       need not make a demand read: sequential code prefetches L behind a
+       miss on L-1.
+     - The reset case says only that the read is forgotten and the buffer
+       is empty. Later misses follow the ordinary cases.
+     - Directed reset case.
+   * - V4
+     - minor
+     - The demand AR of a case 5 miss was said to be presented from m+2,
+       which fails while the AR register holds a prefetch that the slave
+       has not accepted.
+     - The text points to the AR register rule, and says "at the
+       earliest".
+     - Random runs with AXI4 back-pressure.

@@ -272,6 +272,20 @@ clean runs w17, e21). The SRAM
 clock pins spread by 0.351 ns against the fetch-buffer flops at ss, over
 the project's 0.3 ns, with the half-cycle paths met; that item is open.
 
+Metal revisions of release 1.5 were built on both layouts of release 1.4
+(runs m04, w18 and w19): the base metal revision would pair with the
+current stepping and the ECO metal revision with the next, as their start
+layouts do. They differ from release 1.4 only in that a prefetch line that
+returns SLVERR or DECERR is never held (specification section "Metal
+revisions"), and the ``ID`` register does not tell them apart. Neither is
+released: each fails the slew limit on the one net that its spare drives
+into the refill unit. No revision handed over holds the change, so the
+views of release 1.4 above are the ones to integrate, and a prefetch error
+line is held as the base specification says. ``make metal-views`` and
+``make eco_metal-views`` still build their views, into
+``build/metal/layout/handoff`` and ``build/eco_metal/layout/handoff``, for
+review only.
+
 Release 1.3 handed over a new base, in which the aligner's issue is one net
 formed last (run r47), and the ECO revision on it (run e18). The die, pins,
 macro places and grid are those of release 1.2, so the block's footprint,

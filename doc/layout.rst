@@ -440,3 +440,69 @@ that a change of the base can be judged before it is routed (runs p10 to
 p14). ``make issue-ends ENDS_LAYOUT=<layout> ENDS_PIN=<cell/pin>`` groups
 the failing ends of a routed layout behind one pin by unit and by the gates
 after the pin.
+
+Metal-only change
+-----------------
+
+A metal revision is made on a final database (``6_final.odb`` of the base
+or of the ECO revision) by ``make metal`` and ``make eco_metal``
+(``eco/metal.mk``), in four steps:
+
+#. ``eco/metal.tcl`` finds the logic to change by query, from register
+   and kept-net names of the RTL, takes the nearest idle spare of the
+   needed function that the ECO revision does not use, rewires it, and
+   writes the edited DEF with the touched nets' wires taken out.
+#. ``eco/metal_route.tcl`` reads that DEF, makes every other routed net
+   special with its shapes as special wires, and routes the touched nets
+   alone on met1 to met4, so that no other wire, the clock, reset and
+   test-enable trees and the grid among them, can move. It ends on the
+   antenna check, which sees the routed nets only. No diode can be added,
+   so an antenna violation stops it.
+#. ``eco/metal_splice.py`` puts the routed nets' wires into the edited DEF
+   and stops if any other net, component, pin or supply differs from the
+   start DEF. It adds the wire lengths to the stage's report.
+#. ``eco/metal_finish.tcl`` writes the database, netlist and parasitics of
+   the spliced DEF with the flow's final checks (placement, grid, routing,
+   antennas) and holds every routed net to the slew limit and to setup and
+   hold (``make metal-checks``). GDS and views are the flow's own stages.
+
+No cell is added, moved, resized or swapped, fill and tie cells included.
+``reports/metal_changes.txt`` lists each spare taken with its distance from
+the cells it joins, the spares left in each group and each rerouted net's
+wire before and after. ``signoff/ifu_metal.toml`` and
+``signoff/ifu_eco_metal.toml`` hold the layouts to a frozen table against
+their start DEFs and to zero cells added or moved, and ``make
+signoff-metal`` runs both sign-offs and the project's scripts on both.
+
+What the spare plan delivered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first metal change (an error prefetch line is never held, runs m01 to
+m04) needs one ``or2`` in the refill unit. The plan could not carry it.
+
+============================ ============================================
+item                         figure (m04, w18, w19)
+============================ ============================================
+spare taken                  ``spare_aligner_1_or2_1_0``, 296.5 um from
+                             the gate it feeds (``_44761_``), 310.7 um
+                             from its inverted beat flag and 722.1 um
+                             from the ``axi_rresp[1]`` pin buffer
+its new net                  409 um of wire, 85 fF (89 fF on the
+                             sign-off's extraction)
+its slew at ss               1.32 ns (1.34 ns in the ECO metal revision),
+                             limit 0.75 ns
+spares left                  ``aligner_0`` 25, ``aligner_1`` 23 (one
+                             taken by the ECO revision, one by the
+                             change), ``issue_queue_0`` 25,
+                             ``issue_queue_1`` 25
+============================ ============================================
+
+The next metal change can count on the spares for logic inside the aligner
+and the issue queue, within about 170 um of wire of a group, since every
+spare has drive 1 and reaches the 0.75 ns slew limit at 47 to 61 fF. It
+cannot count on them for the refill unit, the fetch control or the ports.
+A later spare plan needs a group beside the refill unit (within about
+100 um of ``u_refill``), or drive-4 spares that can also serve as
+repeaters, and a spacing rule that keeps new nets off the clock and reset
+trees: in m04 the new branch added 3 fF to the clock root net and moved
+every ``clk`` arrival at ss by 6 ps, with the tree's wires untouched.

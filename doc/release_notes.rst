@@ -11,6 +11,24 @@ netlist, SPEF per corner and SDC by mode) to ``build/ifu/handoff`` and
 one by one with pinned thread counts, and one clean ``make signoff`` from a
 fresh checkout repeats them.
 
+Release 1.5, not released
+-------------------------
+
+* Planned: both revisions of release 1.4 again, each with one metal-only
+  change made with the base's spare cells (a prefetch line that returns an
+  error is never held). The RTL and testbench changes are patches in
+  ``eco/metal/``, and the layouts are made by ``make metal`` and ``make
+  eco_metal`` on the final databases of r68 and e20.
+* Runs m04, w18 and w19: the logic is proved equal to the patched RTL by
+  the sign-off's ``equiv`` and ``rtl`` checks, and the bench, gate-level
+  simulation, frozen table (no cell added or moved), DRC, LVS, antennas and
+  timing pass. Both fail the electrical check: the spare ``or2_1`` that
+  feeds the refill unit stands 296 um away and slews 1.32 ns (1.34 ns on
+  the ECO metal revision) against 0.75 ns. No spare of the plan can drive
+  that branch, so neither metal revision is released, and release 1.4
+  stays the current release. The run record of m01 to m04 and w18 to w20
+  says what limited the change and what the next spare plan needs.
+
 Release 1.4
 -----------
 

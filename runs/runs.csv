@@ -125,3 +125,10 @@ whole sign-off of r68 with --record (SIGNOFF PASS ifu),w16,signoff,0.009,n/a,0.0
 ECO revision on r68 with its whole sign-off and --record (SIGNOFF PASS ifu_eco),e20,signoff,0.009,n/a,0.076,n/a,0,n/a,65%
 clean make signoff of the base of release 1.4 (SIGNOFF PASS; clock report fails at ss),w17,signoff,0.009,n/a,0.076,n/a,0,n/a,65%
 clean make signoff of the ECO revision on r68 (SIGNOFF PASS; clock report fails at ss),e21,signoff,0.009,n/a,0.076,n/a,0,n/a,65%
+first metal form on r68: three spares from the registers' D nets (slew 1.34 and 1.59 ns),m01,metal,-2.341,-2.341,0.082,n/a,0,436914,65%
+metal form with one or2 from the strongest copies and three times the spacing (slew 1.30 ns),m02,metal,0.013,0.000,0.082,n/a,0,436914,65%
+metal form with one or2 from the copies that best drive the branch (slew 1.26 ns),m03,metal,-0.425,-0.425,0.082,n/a,0,436914,65%
+metal form with one or2 from the earliest copies that can drive the branch (slew 1.32 ns),m04,metal,0.020,0.000,0.082,n/a,0,436914,65%
+whole sign-off of the base metal revision of m04 (SIGNOFF FAIL ifu_metal: electrical),w18,signoff,0.011,n/a,0.075,n/a,0,n/a,65%
+whole sign-off of the ECO metal revision of m04 on e20 with --record (SIGNOFF FAIL ifu_eco_metal: electrical),w19,signoff,0.010,n/a,0.076,n/a,0,n/a,65%
+whole sign-off of the base metal revision of m04 with --record (SIGNOFF OPEN ifu_metal: electrical in signoff/pending),w20,signoff,0.011,n/a,0.075,n/a,0,n/a,65%

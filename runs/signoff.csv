@@ -35,3 +35,40 @@ ifu_eco,setup_slack_ns,0.008646
 ifu_eco,synth_cells,34723
 ifu_eco,timed_endpoints,38421
 ifu_eco,wire_length_um,3.07607e+06
+ifu_eco_metal,bench_cycles,38201
+ifu_eco_metal,bench_loop_packets_per_kcycle,802
+ifu_eco_metal,bench_mix_packets_per_kcycle,167
+ifu_eco_metal,bench_packets_per_kcycle,1000
+ifu_eco_metal,bench_short_loop_packets_per_kcycle,714
+ifu_eco_metal,cell_area_um2,473863
+ifu_eco_metal,core_area_um2,2.89329e+06
+ifu_eco_metal,die_area_um2,2.97426e+06
+ifu_eco_metal,excepted_endpoints,16984
+ifu_eco_metal,exceptions,10
+ifu_eco_metal,hold_slack_ns,0.075544
+ifu_eco_metal,max_delays_ns,12.5
+ifu_eco_metal,metal_cells_added_or_moved,0
+ifu_eco_metal,period_ns,12.5
+ifu_eco_metal,power_mw,96.341
+ifu_eco_metal,setup_slack_ns,0.010081
+ifu_eco_metal,synth_cells,33979
+ifu_eco_metal,timed_endpoints,38421
+ifu_eco_metal,wire_length_um,3.07732e+06
+ifu_metal,bench_cycles,34333
+ifu_metal,bench_loop_packets_per_kcycle,936
+ifu_metal,bench_mix_packets_per_kcycle,167
+ifu_metal,bench_packets_per_kcycle,1000
+ifu_metal,cell_area_um2,473772
+ifu_metal,core_area_um2,2.89329e+06
+ifu_metal,die_area_um2,2.97426e+06
+ifu_metal,excepted_endpoints,16980
+ifu_metal,exceptions,10
+ifu_metal,hold_slack_ns,0.075493
+ifu_metal,max_delays_ns,12.5
+ifu_metal,metal_cells_added_or_moved,0
+ifu_metal,period_ns,12.5
+ifu_metal,power_mw,94.7909
+ifu_metal,setup_slack_ns,0.010536
+ifu_metal,synth_cells,34284
+ifu_metal,timed_endpoints,38414
+ifu_metal,wire_length_um,3.07547e+06
