@@ -151,6 +151,8 @@ fetch_link_eco_keeps_one       n/a    n/a     90,105    20 s
 refill                         1      3       58,550    3 s
 refill, two sets               2      4       338,060   23 s
 refill, three blocks           1      3       73,028    3 s
+refill_metal                   1      3       52,736    2 s
+refill_metal, two sets         2      4       298,824   18 s
 ============================== ====== ======= ========= =======
 
 The times are from ``make model MODEL_THREADS=2``. Before the pairings were split, one run of ``fetch_link`` held both
@@ -182,6 +184,16 @@ keeps two credits gives a deadlock too: a loop-end packet waits with one
 credit in hand and nothing queued, and no cycle changes the state
 (``link_dispatcher_keeps_two_credits.txt``). The same dispatcher keeping one
 credit passes ``fetch_link_eco_keeps_one``.
+
+The metal revisions (specification section "Metal revisions") are the
+refill model with ``DROP_ERROR_PREFETCH`` at 1: a prefetch beat with an
+error is dropped at the end of its cycle unless a block then waits for it,
+the block of a miss in the beat cycle included. ``refill_metal`` and its two-set
+size pass every invariant and the liveness check (times from ``make model``
+with four threads). The variant that drops the line even with a block
+waiting (``refill_metal_drops_waited``) must fail, and gives a deadlock:
+the block waits for good. The testbench's directed case of a waited-for
+error line covers it.
 
 Findings
 --------

@@ -9,7 +9,7 @@ RUMUR ?= rumur
 CC ?= cc
 
 MODELS := fetch_link fetch_link_eco fetch_link_eco_current fetch_link_eco_keeps_one refill refill_two_sets \
-          refill_three_blocks
+          refill_three_blocks refill_metal refill_metal_two_sets
 MODEL_FIXES := fetch_link:STOPPED_KEEPS_DELAY_SLOTS \
                fetch_link_eco:LATE_RETURN \
                fetch_link_eco:LOOP_END_RULE \
@@ -19,8 +19,9 @@ MODEL_FIXES := fetch_link:STOPPED_KEEPS_DELAY_SLOTS \
                refill:NEWER_DEMAND_REPLACES \
                refill:MISS_SEES_AR_LOAD
 # variants that must give a counterexample: the base on the next stepping, a rule that
-# asks for more credits in hand than the ECO revision has, and a dispatcher that keeps two
-MODEL_FAILING := fetch_link_base_next fetch_link_eco_four_in_hand fetch_link_eco_keeps_two
+# asks for more credits in hand than the ECO revision has, a dispatcher that keeps two, and
+# a metal revision that drops an error line that a block waits for
+MODEL_FAILING := fetch_link_base_next fetch_link_eco_four_in_hand fetch_link_eco_keeps_two refill_metal_drops_waited
 
 .PHONY: model model-as-written
 .PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.bin
@@ -67,6 +68,18 @@ $(MODEL_BUILD)/refill_two_sets.m: $(MODEL_DIR)/refill.m
 $(MODEL_BUILD)/refill_three_blocks.m: $(MODEL_DIR)/refill.m
 	mkdir -p $(MODEL_BUILD)
 	sed -e 's/^  BLOCKS: 2;/  BLOCKS: 3;/' $< > $@
+
+# the metal revisions, which drop an error prefetch line that no block waits for
+$(MODEL_BUILD)/refill_metal.m: $(MODEL_DIR)/refill.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  DROP_ERROR_PREFETCH: 0;/  DROP_ERROR_PREFETCH: 1;/' $< > $@
+
+$(MODEL_BUILD)/refill_metal_two_sets.m: $(MODEL_BUILD)/refill_two_sets.m
+	sed -e 's/^  DROP_ERROR_PREFETCH: 0;/  DROP_ERROR_PREFETCH: 1;/' $< > $@
+
+$(MODEL_BUILD)/refill_metal_drops_waited.m: $(MODEL_DIR)/refill.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  DROP_ERROR_PREFETCH: 0;/  DROP_ERROR_PREFETCH: 2;/' $< > $@
 
 # CHECK
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m

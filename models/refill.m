@@ -19,6 +19,10 @@ const
   -- With 1, a miss on the line of an AR loaded at the miss edge waits for
   -- that read.
   MISS_SEES_AR_LOAD: 1;
+  -- The metal revisions: with 1, a prefetch beat with an error is dropped
+  -- unless a block waits for it at the end of its cycle. With 2 it is
+  -- dropped even then, which must leave that block waiting for good.
+  DROP_ERROR_PREFETCH: 0;
 
 type
   line_t: 0..LINES - 1;
@@ -223,6 +227,7 @@ var
   held_taken: boolean;
   ar_free: boolean;
   b: block_t;
+  keeper: count_t;
 begin
   fetched := false;
   was_state := buffer_state;
@@ -429,6 +434,21 @@ begin
        & (was_state = EMPTY | was_line != next_line(miss_line)) then
       prefetch_request.valid := true;
       prefetch_request.line := next_line(miss_line);
+    endif;
+  endif;
+
+  -- ERROR PREFETCH
+  if beat = 2 & beat_error & DROP_ERROR_PREFETCH != 0 & buffer_state = HELD then
+    keeper := waiting_block();
+    if keeper != BLOCKS then
+      if fetch_buffer[keeper].source != PREFETCH | fetch_buffer[keeper].line != buffer_line then
+        keeper := BLOCKS;
+      endif;
+    endif;
+    if keeper = BLOCKS | DROP_ERROR_PREFETCH = 2 then
+      buffer_state := EMPTY;
+      undefine buffer_line;
+      buffer_fault := false;
     endif;
   endif;
 end;
