@@ -191,5 +191,9 @@ Not done or unchecked
   netlist of r68 (release 1.4), whose column copies of the fetch-buffer
   clock gates have no partner in the RTL, so the sign-off's ``equiv`` and
   ``rtl`` checks are the proof of record for the final netlists.
-* The protocol model of the refill (``models/refill.m``) still holds error
-  lines. It was not run again for the metal behaviour.
+* The refill model was run with the metal behaviour afterwards
+  (``refill_metal``, protocol models document). It passes, and a variant
+  that drops a waited-for line deadlocks as it must.
+* The testbench has no directed case for an OKAY beat whose waiting block
+  is discarded in the beat cycle (review row V1); the random runs against
+  the model cover it.
