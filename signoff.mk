@@ -84,6 +84,7 @@ signoff-metal-eco: eco_metal-views build/eco_metal/layout/1_synth.v
 # targets. Their clock figures must equal the start layouts' own.
 define metal_scripts
 	$(MAKE) --no-print-directory $(1)-checks || status=1; \
+	$(MAKE) --no-print-directory $(1)-splice-selftest || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DEF=$($(1)_LAYOUT)/6_final.def \
 	  UTILIZATION_DEF=$(BUILD_DIR)/3_pdn.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$($(1)_LAYOUT)/6_final.v \

@@ -460,7 +460,9 @@ or of the ECO revision) by ``make metal`` and ``make eco_metal``
    so an antenna violation stops it.
 #. ``eco/metal_splice.py`` puts the routed nets' wires into the edited DEF
    and stops if any other net, component, pin or supply differs from the
-   start DEF. It adds the wire lengths to the stage's report.
+   start DEF. It adds the wire lengths to the stage's report. ``make
+   metal-splice-selftest`` moves one wire of a held net in a copy of the
+   edited DEF, and the splice must refuse it and name the net.
 #. ``eco/metal_finish.tcl`` writes the database, netlist and parasitics of
    the spliced DEF with the flow's final checks (placement, grid, routing,
    antennas) and holds every routed net to the slew limit and to setup and

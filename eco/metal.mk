@@ -87,7 +87,7 @@ $$($(1)_LAYOUT)/6_final.def $$($(1)_LAYOUT)/6_final.odb $$($(1)_LAYOUT)/6_final.
 $(1)_MAKE = $$(MAKE) --no-print-directory BUILD_DIR=$$($(1)_LAYOUT) PNR_THREADS=$$(METAL_THREADS) \
   -o $$($(1)_LAYOUT)/6_final.def -o $$($(1)_LAYOUT)/6_final.odb
 
-.PHONY: $(1) $(1)-views $(1)-bench $(1)-equiv $(1)-checks
+.PHONY: $(1) $(1)-views $(1)-bench $(1)-equiv $(1)-checks $(1)-splice-selftest
 $(1): $$($(1)_LAYOUT)/6_final.def
 	$$($(1)_MAKE) gds
 
@@ -101,6 +101,21 @@ $(1)-checks: $$($(1)_LAYOUT)/6_final.def
 	@test -s $$($(1)_LAYOUT)/reports/metal_checks.txt || { echo "$(1): no report of the routed nets"; exit 1; }
 	@cat $$($(1)_LAYOUT)/reports/metal_checks.txt
 	@grep -q "^metal checks: pass" $$($(1)_LAYOUT)/reports/metal_checks.txt
+
+# SELF TEST
+# The splice must refuse an edited DEF in which a held net's wire moved, and name that net.
+$(1)-splice-selftest: $$($(1)_LAYOUT)/6_final.def
+	@net=$$$$(python3 tests/cases/metal_splice_fault.py edit=$$($(1)_LAYOUT)/metal_edit.def \
+	  nets=$$($(1)_LAYOUT)/metal_nets.txt out=$$($(1)_LAYOUT)/splice_fault.def) || exit 1; \
+	if python3 eco/metal_splice.py start=$$($(1)_START)/6_final.def edit=$$($(1)_LAYOUT)/splice_fault.def \
+	    route=$$($(1)_LAYOUT)/metal_route.def nets=$$($(1)_LAYOUT)/metal_nets.txt out=$$($(1)_LAYOUT)/splice_fault_out.def \
+	    > $$($(1)_LAYOUT)/splice_fault.log 2>&1; then \
+	  echo "$(1) splice selftest: 0 passed, 1 failed (a moved wire of $$$$net was taken)"; exit 1; \
+	elif grep -q "net $$$$net differs" $$($(1)_LAYOUT)/splice_fault.log; then \
+	  echo "$(1) splice selftest: 1 passed, 0 failed ($$$$(cat $$($(1)_LAYOUT)/splice_fault.log))"; \
+	else \
+	  echo "$(1) splice selftest: 0 passed, 1 failed ($$$$(cat $$($(1)_LAYOUT)/splice_fault.log))"; exit 1; \
+	fi
 
 # TESTBENCH
 $$($(1)_DIR)/tb/Vifu_tb: $$($(1)_SRC)/stamp $$(SRAM_MODEL)
