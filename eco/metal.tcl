@@ -1,7 +1,5 @@
 source flow/setup.tcl
 
-# A metal-only change on a final database: spare cells of the base take the new logic where they stand,
-# and only the nets whose pins change are routed again. Every other wire is held as it was.
 set start_dir $::env(METAL_START)
 read_db $start_dir/6_final.odb
 set block [ord::get_db_block]
@@ -274,15 +272,13 @@ puts "metal: bit 1 takes the inverted beat flag at [plain [[$target getInst] get
 # Idle spares have every input on their group's tie net and drive nothing. Those that the ECO revision
 # uses are left for it in both revisions.
 set reserved {}
-if {[info exists ::env(METAL_RESERVED)] && $::env(METAL_RESERVED) ne ""} {
-  set in [open $::env(METAL_RESERVED)]
-  foreach line [split [read $in] "\n"] {
-    if {[regexp {^spare (\S+) takes} $line -> name]} {
-      lappend reserved $name
-    }
+set in [open $::env(METAL_RESERVED)]
+foreach line [split [read $in] "\n"] {
+  if {[regexp {^spare (\S+) takes} $line -> name]} {
+    lappend reserved $name
   }
-  close $in
 }
+close $in
 
 proc is_idle {inst} {
   foreach iterm [$inst getITerms] {

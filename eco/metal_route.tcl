@@ -1,6 +1,3 @@
-# A scratch session on the edited DEF routes the touched nets alone. Every other routed net becomes
-# special, with its shapes as special wires, so that the router takes them as fixed metal and changes
-# none of them, the clock and reset trees among them.
 source flow/setup.tcl
 read_lef $tech_lef
 read_lef $cells_lef
@@ -23,6 +20,9 @@ foreach name [split [string trim [read $in]] "\n"] {
 close $in
 
 # HELD NETS
+# A scratch session on the edited DEF routes the touched nets alone. Every other routed net becomes
+# special, with its shapes as special wires, so that the router takes them as fixed metal and changes
+# none of them, the clock and reset trees among them.
 set held 0
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
