@@ -1188,8 +1188,8 @@ of m01 to m04 and w18 to w20.
      - The definition is limited to error beats. OKAY beats are treated as
        in release 1.4 in every revision, and a block that waited at the
        start of r still takes the install.
-     - Random runs against the model; the RTL patch touches error beats
-       only.
+     - Directed case "OKAY prefetch, waiting block discarded in r" and
+       "in r-1" (w21, w22); the switch's release in r by the random runs.
    * - V2
      - serious
      - After a dropped line, a miss on L-1 prefetches L again, and a miss

@@ -194,6 +194,13 @@ Not done or unchecked
 * The refill model was run with the metal behaviour afterwards
   (``refill_metal``, protocol models document). It passes, and a variant
   that drops a waited-for line deadlocks as it must.
-* The testbench has no directed case for an OKAY beat whose waiting block
-  is discarded in the beat cycle (review row V1); the random runs against
-  the model cover it.
+* The directed run gained a case for review row V1 afterwards: an OKAY
+  beat whose waiting block a flush discards in r is installed in r+1 (the
+  flush target appears 6 cycles after r, and a later flush to the line hits
+  3 cycles after it, with no second read), and with the discard in r-1 the
+  line is held and taken from the buffer. A model that holds the line in
+  the first pass fails it ("OKAY prefetch case, discard in r"). The
+  sign-off's bench, rtl, coverage, gatesim and mutants checks were run again
+  on both metal levels with the new bench (w21, w22: all pass, figures
+  unchanged). A block that the switch releases in r is left to the random
+  runs.

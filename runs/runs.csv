@@ -132,3 +132,5 @@ metal form with one or2 from the earliest copies that can drive the branch (slew
 whole sign-off of the base metal revision of m04 (SIGNOFF FAIL ifu_metal: electrical),w18,signoff,0.011,n/a,0.075,n/a,0,n/a,65%
 whole sign-off of the ECO metal revision of m04 on e20 with --record (SIGNOFF FAIL ifu_eco_metal: electrical),w19,signoff,0.010,n/a,0.076,n/a,0,n/a,65%
 whole sign-off of the base metal revision of m04 with --record (SIGNOFF OPEN ifu_metal: electrical in signoff/pending),w20,signoff,0.011,n/a,0.075,n/a,0,n/a,65%
+bench rtl coverage gatesim and mutants of the base metal revision with the directed OKAY discard case (all pass),w21,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+bench rtl coverage gatesim and mutants of the ECO metal revision with the directed OKAY discard case (all pass),w22,signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a

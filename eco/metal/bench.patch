@@ -65,7 +65,7 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
          axi_rresp <= {1'b1, response[0]};
          axi_rdata <= {4{noise}};
          axi_error_beats++;
-@@ -1815,6 +1824,187 @@
+@@ -1815,6 +1824,290 @@
      if (!matched) report_error($sformatf("directed: redirect to a stopped unit, case %0d", index));
    endtask
  
@@ -162,6 +162,106 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +                             name, offset, demand_reads, packet_error));
 +  endtask
 +
++  // An OKAY beat of L comes in cycle r while the block of L waits for it, and
++  // a flush to the three-block packet bound_target[2] discards that block in
++  // r or in r-1. Only a block that waited at the start of r has the line
++  // installed in r+1, which takes the SRAM port and delays the flush target
++  // by a cycle. A later flush to L then hits an installed line, or takes a
++  // held one from the buffer a cycle later, and never reads L again. The r-1
++  // pass turns prefetch off once L is read, because the prefetch AR of L+1
++  // would otherwise empty the held line before that flush.
++  localparam int OKAY_CASES = 2;
++  int     okay_line [OKAY_CASES];
++  int     okay_target_delay [OKAY_CASES] = '{6, 4};   // from r
++  int     okay_line_delay [OKAY_CASES] = '{3, 4};     // from the flush to L
++
++  task automatic wait_packet(input int pc, output longint arrival, output bit intact);
++    arrival = -1;
++    intact = 0;
++    for (int count = 0; count < 60 && arrival < 0; count++) begin
++      @(negedge clk);
++      if (dut_dsp_valid && int'(dut_dsp_pc) == pc) begin
++        arrival = cycle;
++        intact = !dut_dsp_error && dut_dsp_slot_valid === info_slots[pc] && dut_dsp_slot_insn === info_lanes[pc];
++      end
++    end
++  endtask
++
++  task automatic okay_discard_cases();
++    int line, target, count, demand, prefetch, port_demand, port_prefetch;
++    longint beat, flush, target_arrival, line_arrival;
++    bit target_intact, line_intact, right;
++    string name, verdict;
++    target = bound_target[2];
++
++    // warm the flush target
++    park();
++    redirect_now(1, target, 0);
++    wait_cycles(40);
++    park();
++
++    for (int index = 0; index < OKAY_CASES; index++) begin
++      line = okay_line[index];
++      name = index == 0 ? "r" : "r-1";
++
++      // block of L waiting for the prefetch
++      axi_held_line = line;
++      axi_line_latency[line - 1] = 100;
++      clear_script();
++      redirect_now(1, (line - 1) << 3, 0);
++      wait_read(1, line);
++      if (index == 1) apb_access(8'h00, 1, 32'h6);
++      count = 0;
++      while (!(model.wait_active && int'(model.wait_line) == line && int'(model.wait_kind) == 1) && count < 300) begin
++        @(negedge clk);
++        count++;
++      end
++      if (count >= 300) report_error($sformatf("OKAY prefetch case: no block waits for line %h", line));
++      wait_cycles(3);
++
++      // beat in r, flush in r or r-1
++      release_beat(beat);
++      if (index == 1) begin
++        flush = cycle;
++        redirect_now(1, target, 0);
++      end
++      wait_cycles(1);
++      if (!axi_rvalid || !axi_rid || axi_rresp[1] || model.wait_active != (index == 0))
++        report_error($sformatf("OKAY prefetch case: beat or waiting block not as planned for line %h", line));
++      if (index == 0) begin
++        flush = cycle;
++        redirect_now(1, target, 0);
++      end
++      wait_packet(target, target_arrival, target_intact);
++      wait_cycles(20);
++      park();
++
++      // later flush to L
++      clear_script();
++      flush = cycle;
++      redirect_now(1, line << 3, 0);
++      wait_packet(line << 3, line_arrival, line_intact);
++      wait_cycles(20);
++      if (index == 1) apb_access(8'h00, 1, 32'h7);
++
++      demand = reads_of(line, 0);
++      prefetch = reads_of(line, 1);
++      port_demand = port_reads.exists(2 * line) ? port_reads[2 * line] : 0;
++      port_prefetch = port_reads.exists(2 * line + 1) ? port_reads[2 * line + 1] : 0;
++      right = target_arrival - beat == okay_target_delay[index] && line_arrival - flush == okay_line_delay[index] &&
++              target_intact && line_intact && target_arrival >= 0 && line_arrival >= 0 &&
++              demand == 0 && port_demand == 0 && prefetch == 1 && port_prefetch == 1;
++      verdict = right ? "as expected" : "not as expected";
++      $display("DIRECTED OKAY prefetch, waiting block discarded in %s: flush target sent %0d cycles after r, L sent %0d cycles after its flush, line %h read %0d/%0d times on ID 0 and %0d/%0d on ID 1 (slave/port), %s",
++               name, target_arrival < 0 ? -1 : target_arrival - beat, line_arrival < 0 ? -1 : line_arrival - flush,
++               line, demand, port_demand, prefetch, port_prefetch, verdict);
++      if (!right)
++        report_error($sformatf("OKAY prefetch case, discard in %s: expected the flush target %0d cycles after r and L %0d cycles after its flush, intact, L read once on ID 1 only",
++                               name, okay_target_delay[index], okay_line_delay[index]));
++      park();
++    end
++  endtask
++
 +  task automatic prefetch_error_cases();
 +    int line;
 +    longint beat;
@@ -236,6 +336,9 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
 +      park();
 +    end
 +
++    // OKAY beats, ahead of the reset that clears the cache
++    okay_discard_cases();
++
 +    // rst_n with the prefetch outstanding, then L at the start-up redirect.
 +    // Here r is the cycle in which rst_n is asserted.
 +    line = prefetch_line[10];
@@ -253,16 +356,18 @@ diff -ruN -U2 a/tb/ifu_tb.sv b/tb/ifu_tb.sv
    // LONG TRIPS IN EVERY ENTRY
    // One loop for each loop-table entry, each of a fixed trip count above 255,
    // run one after another. The first pass teaches the trip counts and the
-@@ -1985,6 +2175,8 @@
+@@ -1985,6 +2278,10 @@
        straight(2);
        void'(branch(long_loop_entry, 100));
        build_switch(32'h0009_0000);
 +      for (int index = 0; index < PREFETCH_CASES; index++)
 +        prefetch_line[index] = (build_lines(32'h000b_0400 + 32'h1000 * index, 4) >> 3) + 1;
++      for (int index = 0; index < OKAY_CASES; index++)
++        okay_line[index] = (build_lines(32'h000b_0600 + 32'h1000 * index, 4) >> 3) + 1;
      end
      if (test_name == "trips") trips_entry = build_trips(32'h000a_0000);
      startup_decoy = entry_small;
-@@ -2133,6 +2325,7 @@
+@@ -2133,6 +2430,7 @@
          stopped_redirect(0);
          stopped_redirect(1);
          switch_case();
