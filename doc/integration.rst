@@ -23,7 +23,9 @@ pclk APB slave only          40 ns         50 ns
   with two-flop synchronizers.
 * Both clocks must run while either reset is asserted, because the reset
   lengths below are counted in clock cycles and the handshake clears itself
-  through the synchronizers.
+  through the synchronizers. Outside reset either clock may be stopped low.
+  The block keeps its state and goes on when the clock runs again, and a
+  register access waits while ``clk`` is stopped.
 
 Resets
 ------

@@ -20,7 +20,9 @@ Conventions
   that opens cycle t and the one that closes it. Inputs are sampled at the
   closing edge and registers change there.
 * Addresses are 24-bit byte addresses. Instructions are halfword aligned, so
-  program counters are halfword addresses ``[23:1]``.
+  program counters are halfword addresses ``[23:1]``. Block addresses wrap, so
+  the line after the last is line 0, for fall-through fetch and next-line
+  prefetch.
 * A block is 16 bytes (eight halfwords), block address ``[23:4]``. A cache line
   is one block. Set index ``[11:4]``, tag ``[23:12]``.
 * Memory is little-endian. Halfword k of a block is bits ``[16k+15:16k]`` of
@@ -340,7 +342,8 @@ outstanding.
 
 2. If the prefetch buffer holds L, the line is installed (unless it carries an
    error) and written into X in cycle m+1 from the buffer's data, and the
-   buffer becomes empty at the end of m. When a demand install falls in the
+   buffer becomes empty at the end of m. The line is installed even when a
+   redirect in m+1 discards X. When a demand install falls in the
    same cycle, the demand line takes the port and the buffered line fills X
    without being installed.
 3. If the prefetch buffer is outstanding for L, X waits for that read.
@@ -348,7 +351,9 @@ outstanding.
    pending (an earlier miss whose block was discarded), X waits for it.
 5. Otherwise a demand read of L is requested. Its AR is presented from cycle
    m+2, or after the outstanding demand read returns. A newer demand request
-   replaces one still pending. A prefetch request for L that is still waiting
+   replaces one still pending. An older request that the AR register loads at
+   the edge that registers the newer miss is still read, and the newer one
+   then waits. A prefetch request for L that is still waiting
    is dropped, and no prefetch AR is loaded at the end of cycle m, so that L is
    never read on both IDs.
 6. In cases 2 to 5 a prefetch of L+1 is requested when ``CTRL.prefetch_en`` is
@@ -464,8 +469,9 @@ reset: ``dsp_valid``, ``axi_arvalid`` and ``axi_rready`` are low; redirects,
 updates and credits are ignored; register accesses end with ``apb_pslverr``.
 
 ``preset_n`` alone resets the ``pclk`` half of the register port. While it is
-asserted ``apb_pready`` is low. A write whose request reached the ``clk`` side
-is performed.
+asserted ``apb_pready`` is low. A write whose request was captured by the first
+flop of the ``clk`` side's request synchronizer before ``preset_n`` was
+asserted is performed.
 
 Minimum reset length: each reset must be held for at least four cycles of
 ``pclk`` and four cycles of ``clk``. Four ``pclk`` cycles let the ``pclk`` side
@@ -532,9 +538,10 @@ made is cleared by the reset in any case. The acknowledge is reset with the
 ``clk`` domain. The ready flag rises at the end of S0, and an access is made
 only when the ready register is already high at the start of the cycle. In the cycle
 with ``apb_pready`` high the access ends, and ``apb_psel`` and ``apb_penable``
-in that cycle start nothing. ``apb_prdata`` holds its value between accesses and
-is zero for writes and errors. Writes to read-only registers are ignored without
-an error. The APB master must be reset with ``preset_n``.
+in that cycle start nothing. ``apb_prdata`` is zero after ``preset_n``, holds its
+value between accesses and is zero for writes and errors. Writes to read-only
+registers are ignored without an error. The APB master must be reset with
+``preset_n``.
 
 The register map is in the interface document. Unmapped addresses, and
 addresses with ``paddr[1:0]`` not zero, end with ``apb_pslverr`` and have no
